@@ -188,7 +188,7 @@ whose run has not been made is open.
      - Result
    * - R1
      - bench runs ``workload`` and ``bunched``
-     - bit-exact; 3,428 cycles an iteration against 3,360 (open)
+     - bit-exact; 3,165 cycles an iteration against 3,360
    * - R2, R17
      - bench run ``directed``, tile traces of every pose pair of tiles 0 and 7
      - pass
@@ -204,7 +204,7 @@ whose run has not been made is open.
        floorplan check and global route not run (open)
    * - R7
      - bench run ``workload``
-     - 3,428 cycles against 3,360 (open)
+     - 3,165 cycles against 3,360
    * - R9, R18
      - bench runs ``partial`` and ``zero_gradient``
      - pass; gate simulation not run (open)

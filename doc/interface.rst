@@ -616,7 +616,9 @@ A broadcast word is sent to every tile at once and is taken when
 ``bcast_valid`` is high, so the tile has no ready. Each tile holds an 8-entry
 FIFO and returns one ``bcast_credit`` pulse for every word it pops. After
 reset the top holds 8 credits for each tile and launches a word only when
-every tile holds one. The kinds of word are listed in the following table.
+every tile holds one. A word taken by the launch register in cycle 0 is held
+in the broadcast input register of every tile in cycle 4, after two spine
+stages. The kinds of word are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -687,10 +689,15 @@ the command code.
      - partial x.g
 
 A ``REQUEST`` names a pose of one tile, which alone answers it. For next p the
-tile applies step 1 of section 7.3 to that pose and returns the new p. For x
-it returns x. A vector is returned as three result beats of kinds 0, 1 and 2
-with the pose as index. Kind b carries element 2b in bits 31:0 and element
-2b+1 in bits 63:32.
+tile applies step 1 of section 7.3 to that pose, unless it has already done so
+since the last ``UPDATE``, and returns p. For x it returns x. A vector is
+returned as three result beats of kinds 0, 1 and 2 with the pose as index. Kind
+b carries element 2b in bits 31:0 and element 2b+1 in bits 63:32.
+
+Once a tile has answered next p for its local pose l, it can apply step 1 to
+local pose l+1 before that pose is requested. The top must therefore not
+change alpha or beta between the first and the last next-p request of a
+product.
 
 The top launches the 256 ``VECTOR`` words of a product in column order. A
 tile uses a word only if it holds a block in that column, and pops the others

@@ -109,7 +109,7 @@ are listed in the following table.
        added in stage 3, normalization and rounding in stage 4
    * - ``vector_unit``
      - one more FMA lane for element-wise updates and partial dot products,
-       beside the block products
+       and for some off-diagonal blocks of a product beside the lanes
    * - ``accumulate_forward``
      - addend selection for read-modify-write: registered SRAM read data or an
        in-flight result to the same word
@@ -210,8 +210,12 @@ schedule of one iteration at ``LANES`` = 2 is derived in the following table.
      - about 3,230
 
 The requirement of about 3,200 cycles is held as at most 3,360 cycles (5%).
-The vectors p = z + beta p and x += alpha p are formed as each p_j is
-requested, so they cost no separate pass.
+The vectors p = z + beta p and x += alpha p of a tile's next pose are formed
+while the tile waits for its request, so they cost no separate pass. The
+vector unit is idle for about two thirds of a product, so it applies about one
+block in ten of each tile, in the order of operations of the lanes. A block
+it takes must start a column, must not complete its row and must not share a
+row with the next five blocks of the walk, so the lanes rarely wait for it.
 
 4 Clocks, Resets and Modes
 ==========================

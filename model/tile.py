@@ -147,7 +147,7 @@ class Tile:
         self.alpha = ZERO
         self.beta = ZERO
 
-        self.first_iteration = False
+        self.advanced = [False] * POSES
         self.column_slots = {}
         self.row_end = [None] * POSES
         self.pq = ZERO
@@ -246,9 +246,10 @@ class Tile:
             return []
         local = pose // 8
         if selection == REQUEST_NEXT_P:
-            if not self.first_iteration:
+            if not self.advanced[local]:
                 self.advance_x(local)
                 self.advance_p(local)
+                self.advanced[local] = True
             return vector_beats(pose, self.p[local])
         if selection == REQUEST_X:
             return vector_beats(pose, self.x[local])
@@ -271,7 +272,7 @@ class Tile:
             self.r[local] = list(self.gradient[local])
             self.z[local] = self.precondition(local)
             self.p[local] = list(self.z[local])
-        self.first_iteration = True
+        self.advanced = [True] * POSES
         return self.dot(self.r, self.z)
 
     def update(self):
@@ -282,7 +283,7 @@ class Tile:
             for e in range(6):
                 r[e] = fp32.fma(minus_alpha, q[e], r[e])
             self.z[local] = self.precondition(local)
-        self.first_iteration = False
+        self.advanced = [False] * POSES
         return self.dot(self.r, self.z)
 
     def advance_x(self, local):

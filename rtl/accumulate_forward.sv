@@ -5,7 +5,9 @@
 // The addend is selected a cycle ahead from the raw macro outputs and held
 // in a register that feeds the lane input mux directly. An in-flight result
 // is not known a cycle ahead. That case is flagged with take_result_next,
-// and the lane input mux then takes the lane results.
+// and the lane input mux then takes the lane results. While the column walk
+// runs, the block product engine uses the same path to pick half a block
+// word.
 module accumulate_forward (
   input  logic              clk,
   input  logic              rst_n,
@@ -18,6 +20,10 @@ module accumulate_forward (
   input  logic              block_capture,
   input  logic [1:0]        block_capture_bank,
   input  logic [3:0][127:0] block_read_data,
+
+  input  logic              engine_capture,
+  input  logic [1:0]        engine_capture_bank,
+  input  logic              engine_capture_high,
 
   input  logic              write_capture,
   input  logic [31:0]       low_result,
@@ -39,12 +45,22 @@ module accumulate_forward (
   logic [63:0]  last_write;
   logic [63:0]  last_write_next;
   logic [63:0]  addend_next;
+  logic         capture;
+  logic [1:0]   capture_bank;
+  logic [2:0]   select;
 
   always_comb begin
-    block_word_next = block_capture ? block_read_data[block_capture_bank] : block_word;
+    capture = block_capture || engine_capture;
+    capture_bank = engine_capture ? engine_capture_bank : block_capture_bank;
+    select = select_next;
+    if (engine_capture) begin
+      select = engine_capture_high ? FROM_BLOCK_HIGH : FROM_BLOCK_LOW;
+    end
+
+    block_word_next = capture ? block_read_data[capture_bank] : block_word;
     last_write_next = write_capture ? {high_result, low_result} : last_write;
     take_result_next = rst_n && select_next == FROM_RESULT;
-    case (select_next)
+    case (select)
       FROM_LAST_WRITE: addend_next = last_write_next;
       FROM_BLOCK_LOW: addend_next = block_word_next[63:0];
       FROM_BLOCK_HIGH: addend_next = block_word_next[127:64];

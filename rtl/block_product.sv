@@ -22,7 +22,10 @@ module block_product #(
   input  logic                        desc_z,
   input  logic                        desc_complete,
   input  logic                        desc_new_vector,
+  input  logic                        desc_engine,
+  input  logic                        desc_peek,
   output logic                        desc_accept,
+  output logic                        engine_free,
 
   input  logic                        product_start,
   input  logic [1:0]                  half_ready,
@@ -42,6 +45,24 @@ module block_product #(
   output logic                        release_valid,
   output logic                        release_half,
   output logic                        busy,
+
+  // Vector unit and block banks, for blocks handed to the engine
+  output logic                        engine_request,
+  output logic [31:0]                 engine_a,
+  output logic [31:0]                 engine_b,
+  output logic [31:0]                 engine_c,
+  output logic [2:0]                  engine_tag,
+  input  logic                        engine_grant,
+  input  logic                        engine_result_valid,
+  input  logic [2:0]                  engine_result_tag,
+  input  logic [31:0]                 vector_result,
+  output logic                        engine_block_read,
+  output logic [1:0]                  engine_block_bank,
+  output logic [7:0]                  engine_block_address,
+  output logic                        engine_capture,
+  output logic [1:0]                  engine_capture_bank,
+  output logic                        engine_capture_high,
+  input  logic [63:0]                 engine_addend,
 
   // Lanes
   output logic [LANES-1:0][31:0]      lane_a,
@@ -135,6 +156,9 @@ module block_product #(
   logic [4:0]       read_pose;
 
   logic             contiguous;
+  logic             engine_accept;
+  logic             engine_holds;
+  logic             engine_take;
   logic             same_pose;
   logic             need_read;
   logic             ready;
@@ -146,11 +170,11 @@ module block_product #(
     same_pose = last_valid && !last_z && !desc_z && last_pose == desc_pose;
     need_read = !desc_z && !same_pose && touched[desc_pose];
 
-    ready = desc_valid && !done_hold
+    ready = desc_valid && !desc_engine && !done_hold && !engine_holds
          && (!desc_buffer || half_ready[desc_half])
          && (!desc_new_vector || stage_valid)
          && (contiguous || (!fetch_active && !(need_read && |end_shift[9:5])));
-    desc_accept = ready;
+    desc_accept = ready || engine_accept;
 
     if (desc_z) begin
       first_kind = FROM_ZERO;
@@ -203,13 +227,18 @@ module block_product #(
           touched[desc_pose] <= 1'b1;
         end
         last_valid <= 1'b1;
+      end else if (engine_accept) begin
+        touched[desc_pose] <= 1'b1;
+        if (last_pose == desc_pose) begin
+          last_valid <= 1'b0;
+        end
       end
 
       end_shift <= {end_shift[9:1], fetch_last};
       read_shift <= {read_shift[3:1], ready && need_read};
 
       // Staged vectors
-      if (first_fetch && first_new_vector) begin
+      if ((first_fetch && first_new_vector) || engine_take) begin
         stage_full[stage_take] <= 1'b0;
         stage_take <= !stage_take;
       end
@@ -426,6 +455,256 @@ module block_product #(
   end
 
   // ---------------------------------------------------------------------------
+  // Blocks on the vector unit
+  // ---------------------------------------------------------------------------
+
+  // The walk can hand the engine the first block of a column when that block
+  // does not complete its row. The engine applies it on the vector unit while
+  // the lanes go on with later blocks. It reads q once every lane block of the
+  // pose has been written, and a lane block of that pose waits until the new q
+  // is written back. Operations go column by column over the six rows, so a
+  // row's next operation issues at least six cycles after the last one and
+  // finds its result in the q register.
+  typedef enum logic [2:0] {
+    ENGINE_IDLE,
+    ENGINE_WAIT,
+    ENGINE_READ,
+    ENGINE_RUN,
+    ENGINE_DRAIN,
+    ENGINE_WRITE
+  } engine_state_t;
+
+  engine_state_t    engine_state;
+  logic [4:0]       engine_pose;
+  logic [6:0]       engine_slot;
+  logic             engine_read_q;
+  logic [5:0][31:0] engine_p;
+  logic [5:0][31:0] engine_q;
+  logic [2:0]       engine_row;
+  logic [2:0]       engine_column;
+  logic [2:0]       next_row;
+  logic [2:0]       next_column;
+  logic [5:0]       next_position;
+  logic [1:0]       engine_select;
+  logic             engine_fetch;
+  logic [1:0]       engine_word;
+  logic [2:1]       engine_return;
+  logic [1:0]       return_word [1:2];
+  logic [2:0]       engine_outstanding;
+  logic             lane_hazard;
+  logic             bank_free;
+  logic             engine_bank;
+
+  // A block word is read in cycle R, its half is picked through the
+  // contribution addend register in R+1 and its float lands in R+2.
+  logic [2:1]       landing;
+  logic [1:0]       landing_bank;
+  logic [1:0]       landing_select [1:2];
+  logic [2:0]       landing_row [1:2];
+  logic [2:0]       landing_column [1:2];
+
+  // Operands in a three-entry queue
+  logic [1:0]       queue_count;
+  logic [1:0]       queue_write;
+  logic [1:0]       queue_read;
+  logic             queue_pop;
+  logic [2:0][37:0] queue_entry;
+  logic [31:0]      operand_a;
+  logic [2:0]       operand_row;
+  logic [2:0]       operand_column;
+
+  always_comb begin
+    engine_accept = desc_valid && desc_engine && engine_state == ENGINE_IDLE
+                 && stage_valid && !(first_fetch && first_new_vector);
+    engine_take = engine_accept && !desc_peek;
+    engine_holds = engine_state != ENGINE_IDLE && !desc_z && desc_pose == engine_pose;
+    engine_free = engine_state == ENGINE_IDLE;
+
+    lane_hazard = (fetch_active && !current_z && current_pose == engine_pose)
+               || (end_shift[9:1] != '0 && !end_z && end_pose == engine_pose);
+
+    // Cycles in which the lanes cannot touch bank 4
+    bank_free = ((fetch_active && !fetch_last) || !desc_valid || desc_engine || engine_holds)
+             && !read_shift[1] && !read_shift[2] && end_shift[9:7] == '0;
+    engine_bank = bank_free && ((engine_state == ENGINE_READ && engine_word != 2'd3)
+                                || engine_state == ENGINE_WRITE);
+
+    // Operation after the next, whose block word is registered ahead
+    next_row = (engine_state == ENGINE_WAIT || engine_row == 3'd5) ? 3'd0 : engine_row + 3'd1;
+    next_column = (engine_state == ENGINE_WAIT) ? 3'd0 : engine_column + {2'd0, engine_row == 3'd5};
+    next_position = 6'(6 * next_row + next_column);
+
+    // The next operation's word, in a bank the lanes leave free
+    engine_fetch = engine_state == ENGINE_RUN && engine_column != 3'd6
+                && {1'b0, queue_count} + {2'd0, landing[1]} + {2'd0, landing[2]} < 3'd3;
+    for (int j = 0; j < LANES; j++) begin
+      if (block_read[j] && block_bank[j] == engine_block_bank) begin
+        engine_fetch = 1'b0;
+      end
+    end
+    engine_block_read = engine_fetch;
+    engine_capture = landing[1];
+    engine_capture_bank = landing_bank;
+    engine_capture_high = landing_select[1][1];
+
+    {operand_column, operand_row, operand_a} = queue_entry[queue_read];
+    engine_request = queue_count != 2'd0;
+    queue_pop = engine_request && engine_grant;
+    engine_a = operand_a;
+    engine_b = engine_p[operand_column];
+    engine_c = (operand_column == 3'd0 && !engine_read_q) ? 32'd0 : engine_q[operand_row];
+    engine_tag = operand_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_state <= ENGINE_IDLE;
+      landing <= '0;
+      queue_count <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
+      engine_return <= '0;
+      engine_outstanding <= '0;
+    end else begin
+      landing <= {landing[1], engine_fetch};
+      engine_return <= {engine_return[1], engine_bank && engine_state == ENGINE_READ};
+      engine_outstanding <= engine_outstanding + {2'd0, queue_pop} - {2'd0, engine_result_valid};
+      queue_count <= queue_count + {1'b0, landing[2]} - {1'b0, queue_pop};
+      if (landing[2]) begin
+        queue_write <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= (queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1;
+      end
+
+      case (engine_state)
+        ENGINE_IDLE: begin
+          if (engine_accept) begin
+            engine_state <= ENGINE_WAIT;
+          end
+        end
+        ENGINE_WAIT: begin
+          if (!lane_hazard) begin
+            engine_state <= engine_read_q ? ENGINE_READ : ENGINE_RUN;
+          end
+        end
+        ENGINE_READ: begin
+          if (engine_word == 2'd3 && engine_return == '0) begin
+            engine_state <= ENGINE_RUN;
+          end
+        end
+        ENGINE_RUN: begin
+          if (engine_column == 3'd6 && landing == '0 && queue_count == 2'd0) begin
+            engine_state <= ENGINE_DRAIN;
+          end
+        end
+        ENGINE_DRAIN: begin
+          if (engine_outstanding == '0) begin
+            engine_state <= ENGINE_WRITE;
+          end
+        end
+        default: begin
+          if (engine_bank && engine_word == 2'd2) begin
+            engine_state <= ENGINE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_accept) begin
+      engine_pose <= desc_pose;
+      engine_slot <= desc_slot;
+      engine_read_q <= touched[desc_pose];
+    end
+
+    // Words of q are read and written in order
+    if (engine_accept || (engine_state == ENGINE_DRAIN && engine_outstanding == '0)) begin
+      engine_word <= '0;
+    end else if (engine_bank) begin
+      engine_word <= engine_word + 2'd1;
+    end
+    return_word[1] <= engine_word;
+    return_word[2] <= return_word[1];
+
+    if (engine_state == ENGINE_WAIT || engine_fetch) begin
+      engine_row <= next_row;
+      engine_column <= next_column;
+      engine_select <= next_position[1:0];
+      engine_block_bank <= 2'(next_position[5:2] / 4'd3 + {2'd0, engine_slot[1:0]});
+      engine_block_address <= 8'(9 * engine_slot[6:2] + next_position[5:2]);
+    end
+    landing_bank <= engine_block_bank;
+    landing_select[1] <= engine_select;
+    landing_row[1] <= engine_row;
+    landing_column[1] <= engine_column;
+    landing_select[2] <= landing_select[1];
+    landing_row[2] <= landing_row[1];
+    landing_column[2] <= landing_column[1];
+  end
+
+  // Registers on gated clocks: p at the accept, queue entries as they land,
+  // q elements from the read of q and from the results
+  logic engine_clk;
+
+  clock_gate engine_gate (
+    .clk         (clk),
+    .enable      (engine_accept),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
+    engine_p <= stage[stage_take];
+  end
+
+  for (genvar n = 0; n < 3; n++) begin : queue_entries
+    logic        gated_clk;
+    logic [37:0] value;
+
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (landing[2] && queue_write == 2'(n)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= {landing_column[2], landing_row[2],
+                landing_select[2][0] ? engine_addend[63:32] : engine_addend[31:0]};
+    end
+
+    assign queue_entry[n] = value;
+  end
+
+  logic [1:0][31:0] q_bus;
+
+  always_comb begin
+    q_bus[0] = engine_result_valid ? vector_result : pose_read_data[4][31:0];
+    q_bus[1] = engine_result_valid ? vector_result : pose_read_data[4][63:32];
+  end
+
+  for (genvar e = 0; e < 6; e++) begin : q_elements
+    logic        gated_clk;
+    logic [31:0] value;
+
+    clock_gate gate (
+      .clk         (clk),
+      .enable      ((engine_result_valid && engine_result_tag == 3'(e))
+                    || (engine_return[2] && return_word[2] == 2'(e / 2))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= q_bus[e % 2];
+    end
+
+    assign engine_q[e] = value;
+  end
+
+  // ---------------------------------------------------------------------------
   // Bank 4: q reads ahead of a block, q or z writes after it. The block is
   // reported done before its writes, because a dot product that reads it
   // cannot reach bank 4 ahead of them.
@@ -445,6 +724,11 @@ module block_product #(
     end else if (read_shift[2]) begin
       pose_request[4] = 1'b1;
       pose_address[4] = 8'(8'd64 + read_pose);
+    end else if (engine_bank) begin
+      pose_request[4] = 1'b1;
+      pose_write[4] = engine_state == ENGINE_WRITE;
+      pose_address[4] = 8'(8'd32 * engine_word + engine_pose);
+      pose_write_data[4] = {engine_q[2 * engine_word + 1], engine_q[2 * engine_word]};
     end
     for (int k = 0; k < 3; k++) begin
       if (end_shift[7 + k]) begin
@@ -463,7 +747,8 @@ module block_product #(
     done_z = end_z;
     release_valid = end_shift[2] && end_buffer;
     release_half = end_half;
-    busy = fetch_active || (|end_shift) || (|read_shift) || pipe[1].valid || pipe[2].valid
+    busy = fetch_active || (|end_shift) || (|read_shift) || engine_state != ENGINE_IDLE
+        || pipe[1].valid || pipe[2].valid
         || pipe[3].valid || pipe[4].valid || pipe[5].valid || pipe[6].valid;
   end
 

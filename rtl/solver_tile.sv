@@ -49,7 +49,8 @@ module solver_tile #(
   localparam int USER_LOADER = 1;
   localparam int USER_UPDATE = 2;
   localparam int USER_DOT = 3;
-  localparam int USERS = 4;
+  localparam int USER_ENGINE = 4;
+  localparam int USERS = 5;
 
   logic       clk;
   logic [2:0] tile_number;
@@ -172,16 +173,22 @@ module solver_tile #(
   logic [LANES-1:0][1:0]  product_block_bank;
   logic [LANES-1:0][7:0]  product_block_address;
   logic [3:0][127:0]      block_read_data;
+  logic                   engine_block_read;
+  logic [1:0]             engine_block_bank;
+  logic [7:0]             engine_block_address;
+  logic                   engine_capture;
+  logic [1:0]             engine_capture_bank;
+  logic                   engine_capture_high;
 
   block_memory #(
-    .LANES (LANES)
+    .LANES                 (LANES)
   ) blocks (
     .clk                   (clk),
     .clear_enable          (block_clear),
     .clear_address         (clear_address),
-    .contrib_read          (contrib_block_read),
-    .contrib_read_bank     (contrib_block_read_bank),
-    .contrib_read_address  (contrib_block_read_address),
+    .contrib_read          (contrib_block_read || engine_block_read),
+    .contrib_read_bank     (engine_block_read ? engine_block_bank : contrib_block_read_bank),
+    .contrib_read_address  (engine_block_read ? engine_block_address : contrib_block_read_address),
     .contrib_write         (contrib_block_write),
     .contrib_write_bank    (contrib_block_write_bank),
     .contrib_write_address (contrib_block_write_address),
@@ -310,7 +317,8 @@ module solver_tile #(
 
   vector_unit #(
     .USERS (USERS),
-    .TAG   (10)
+    .TAG   (10),
+    .CHAIN (USER_DOT)
   ) elementwise_lane (
     .clk                 (clk),
     .rst_n               (rst_n),
@@ -380,20 +388,23 @@ module solver_tile #(
   assign vector_tag[USER_CONTRIB] = '0;
 
   accumulate_forward forward (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .select_next        (forward_select),
-    .pose_bank_next     (forward_bank),
-    .pose_bank_data     (pose_bank_data),
-    .block_capture      (block_capture),
-    .block_capture_bank (block_capture_bank),
-    .block_read_data    (block_read_data),
-    .write_capture      (write_capture),
-    .low_result         (lane_result[0]),
-    .high_result        (vector_result),
-    .take_result_next   (forward_result_next),
-    .low_addend         (low_addend),
-    .high_addend        (high_addend)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .select_next         (forward_select),
+    .pose_bank_next      (forward_bank),
+    .pose_bank_data      (pose_bank_data),
+    .block_capture       (block_capture),
+    .block_capture_bank  (block_capture_bank),
+    .block_read_data     (block_read_data),
+    .engine_capture      (engine_capture),
+    .engine_capture_bank (engine_capture_bank),
+    .engine_capture_high (engine_capture_high),
+    .write_capture       (write_capture),
+    .low_result          (lane_result[0]),
+    .high_result         (vector_result),
+    .take_result_next    (forward_result_next),
+    .low_addend          (low_addend),
+    .high_addend         (high_addend)
   );
 
   // ---------------------------------------------------------------------------
@@ -554,7 +565,10 @@ module solver_tile #(
   logic             desc_z;
   logic             desc_complete;
   logic             desc_new_vector;
+  logic             desc_engine;
+  logic             desc_peek;
   logic             desc_accept;
+  logic             engine_free;
   logic             product_start;
   logic             dot_hold;
   logic [2:0]       seq_stage_write;
@@ -582,49 +596,68 @@ module solver_tile #(
   block_product #(
     .LANES (LANES)
   ) product (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .desc_valid         (desc_valid),
-    .desc_buffer        (desc_buffer),
-    .desc_slot          (desc_slot),
-    .desc_half          (desc_half),
-    .desc_pose          (desc_pose),
-    .desc_z             (desc_z),
-    .desc_complete      (desc_complete),
-    .desc_new_vector    (desc_new_vector),
-    .desc_accept        (desc_accept),
-    .product_start      (product_start),
-    .half_ready         (half_ready),
-    .done_hold          (dot_hold),
-    .stage_write        (stage_write),
-    .stage_write_data   (stage_data),
-    .stage_set          (seq_stage_set || update_stage_set),
-    .stage_space        (stage_space),
-    .done_valid         (done_valid),
-    .done_pose          (done_pose),
-    .done_complete      (done_complete),
-    .done_z             (done_z),
-    .release_valid      (product_release),
-    .release_half       (product_release_half),
-    .busy               (block_busy),
-    .lane_a             (product_a),
-    .lane_b             (product_b),
-    .lane_c             (product_c),
-    .lane_c_result_next (product_c_result_next),
-    .lane_result        (lane_result),
-    .block_read         (product_block_read),
-    .block_bank         (product_block_bank),
-    .block_address      (product_block_address),
-    .block_read_data    (block_read_data),
-    .buffer_half        (product_half),
-    .buffer_entry       (buffer_read_entry),
-    .buffer_data        (buffer_read_data),
-    .pose_request       (pose_request[AGENT_PRODUCT]),
-    .pose_write         (pose_write[AGENT_PRODUCT]),
-    .pose_address       (pose_address[AGENT_PRODUCT]),
-    .pose_write_data    (pose_write_data[AGENT_PRODUCT]),
-    .pose_read_data     (pose_read_data)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .desc_valid           (desc_valid),
+    .desc_buffer          (desc_buffer),
+    .desc_slot            (desc_slot),
+    .desc_half            (desc_half),
+    .desc_pose            (desc_pose),
+    .desc_z               (desc_z),
+    .desc_complete        (desc_complete),
+    .desc_new_vector      (desc_new_vector),
+    .desc_engine          (desc_engine),
+    .desc_peek            (desc_peek),
+    .desc_accept          (desc_accept),
+    .engine_free          (engine_free),
+    .product_start        (product_start),
+    .half_ready           (half_ready),
+    .done_hold            (dot_hold),
+    .stage_write          (stage_write),
+    .stage_write_data     (stage_data),
+    .stage_set            (seq_stage_set || update_stage_set),
+    .stage_space          (stage_space),
+    .done_valid           (done_valid),
+    .done_pose            (done_pose),
+    .done_complete        (done_complete),
+    .done_z               (done_z),
+    .release_valid        (product_release),
+    .release_half         (product_release_half),
+    .busy                 (block_busy),
+    .engine_request       (vector_request[USER_ENGINE]),
+    .engine_a             (vector_a[USER_ENGINE]),
+    .engine_b             (vector_b[USER_ENGINE]),
+    .engine_c             (vector_c[USER_ENGINE]),
+    .engine_tag           (vector_tag[USER_ENGINE][2:0]),
+    .engine_grant         (vector_grant[USER_ENGINE]),
+    .engine_result_valid  (vector_result_valid[USER_ENGINE]),
+    .engine_result_tag    (vector_result_tag[2:0]),
+    .vector_result        (vector_result),
+    .engine_block_read    (engine_block_read),
+    .engine_block_bank    (engine_block_bank),
+    .engine_block_address (engine_block_address),
+    .engine_capture       (engine_capture),
+    .engine_capture_bank  (engine_capture_bank),
+    .engine_capture_high  (engine_capture_high),
+    .engine_addend        ({high_addend, low_addend}),
+    .lane_a               (product_a),
+    .lane_b               (product_b),
+    .lane_c               (product_c),
+    .lane_c_result_next   (product_c_result_next),
+    .lane_result          (lane_result),
+    .block_read           (product_block_read),
+    .block_bank           (product_block_bank),
+    .block_address        (product_block_address),
+    .block_read_data      (block_read_data),
+    .buffer_half          (product_half),
+    .buffer_entry         (buffer_read_entry),
+    .buffer_data          (buffer_read_data),
+    .pose_request         (pose_request[AGENT_PRODUCT]),
+    .pose_write           (pose_write[AGENT_PRODUCT]),
+    .pose_address         (pose_address[AGENT_PRODUCT]),
+    .pose_write_data      (pose_write_data[AGENT_PRODUCT]),
+    .pose_read_data       (pose_read_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -711,6 +744,7 @@ module solver_tile #(
 
   assign vector_c[USER_DOT] = '0;
   assign vector_tag[USER_DOT] = '0;
+  assign vector_tag[USER_ENGINE][9:3] = '0;
 
   // ---------------------------------------------------------------------------
   // Sequencer
@@ -771,7 +805,10 @@ module solver_tile #(
     .desc_z             (desc_z),
     .desc_complete      (desc_complete),
     .desc_new_vector    (desc_new_vector),
+    .desc_engine        (desc_engine),
+    .desc_peek          (desc_peek),
     .desc_accept        (desc_accept),
+    .engine_free        (engine_free),
     .product_start      (product_start),
     .block_busy         (block_busy),
     .done_valid         (done_valid),

@@ -76,7 +76,10 @@ module tile_seq (
   output logic                  desc_z,
   output logic                  desc_complete,
   output logic                  desc_new_vector,
+  output logic                  desc_engine,
+  output logic                  desc_peek,
   input  logic                  desc_accept,
+  input  logic                  engine_free,
   output logic                  product_start,
   input  logic                  block_busy,
   input  logic                  done_valid,
@@ -117,6 +120,11 @@ module tile_seq (
   localparam logic [2:0] UPDATE_R = 3'd3;
   localparam logic [2:0] START_R = 3'd4;
   localparam logic [2:0] ADVANCE_X = 3'd5;
+  localparam logic [2:0] ADVANCE_P = 3'd6;
+
+  // Blocks of the last columns stay on the lanes, so that the engine does not
+  // lengthen the end of the product
+  localparam logic [7:0] LAST_OFFLOAD = 8'd240;
 
   localparam logic [1:0] MODE_PQ = 2'd0;
   localparam logic [1:0] MODE_RZ = 2'd1;
@@ -136,7 +144,10 @@ module tile_seq (
   state_t      state;
   logic [2:0]  command;
   logic [31:0] answer;
-  logic        fresh;
+  logic [31:0] advanced;
+  logic        ahead_pending;
+  logic [4:0]  ahead_pose;
+  logic        ahead_start;
   logic [8:0]  clear_count;
   logic [5:0]  pose_count;
   logic        quiet;
@@ -166,6 +177,9 @@ module tile_seq (
   logic        entry_last;
   logic        entry_take;
   logic        fetch_go;
+  logic        row_near;
+  logic        next_in_column;
+  logic        view_whole;
 
   always_comb begin
     entry_ready = entry == 7'd112 || index_count != 2'd0;
@@ -174,6 +188,24 @@ module tile_seq (
     entry_column = entry_bits[7:0];
     entry_row = entry_bits[12:8];
     entry_last = entry_bits[13];
+
+    // Of the eight entries in view, the next five must not hold the row of a
+    // block handed to the engine
+    row_near = 1'b0;
+    next_in_column = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      logic [15:0] seen;
+      logic        ahead;
+      seen = index_word[index_head ^ (n >= 4)][16 * (n % 4) +: 16];
+      ahead = seen[15] && (n < 4 || index_count == 2'd2);
+      if (ahead && n > int'(entry[1:0]) && n <= int'(entry[1:0]) + 5 && seen[12:8] == entry_row) begin
+        row_near = 1'b1;
+      end
+      if (ahead && n == int'(entry[1:0]) + 1 && seen[7:0] == emit_column) begin
+        next_in_column = 1'b1;
+      end
+    end
+    view_whole = index_count == 2'd2 || (fetch_word == 5'd28 && fetch_shift == '0);
 
     fetch_go = walk_active && fetch_word != 5'd28
             && {1'b0, index_count} + {2'd0, fetch_shift[1]} + {2'd0, fetch_shift[2]} < 3'd2;
@@ -188,13 +220,14 @@ module tile_seq (
   // ---------------------------------------------------------------------------
 
   logic own_pose;
+  logic start_command;
   logic vector_used;
   logic desc_free;
   logic pose_loop;
   logic walk_done;
 
   always_comb begin
-    quiet = contrib_idle && !update_busy && !dot_busy && !block_busy && !desc_valid
+    quiet = contrib_idle && !update_busy && !ahead_pending && !dot_busy && !block_busy && !desc_valid
          && !loader_busy && !invert_busy;
     own_pose = head_index[2:0] == tile_id;
     vector_used = own_pose || (entry_valid && entry_column == head_index);
@@ -215,7 +248,7 @@ module tile_seq (
     if (state == IDLE && head_valid) begin
       case (head_kind)
         KIND_SCALAR: begin
-          pop = !update_busy;
+          pop = !update_busy && !ahead_pending;
         end
         KIND_REQUEST: begin
           if (!own_pose) begin
@@ -223,7 +256,7 @@ module tile_seq (
           end else if (!update_busy && result_free >= 3'd3) begin
             pop = 1'b1;
             job_start = 1'b1;
-            job_kind = head_data[0] ? READ_X : (fresh ? FIRST_P : NEXT_P);
+            job_kind = head_data[0] ? READ_X : (advanced[head_index[7:3]] ? FIRST_P : NEXT_P);
           end
         end
         KIND_VECTOR: begin
@@ -272,6 +305,47 @@ module tile_seq (
         end
       endcase
     end
+
+    // Next p of the following pose, formed while the product runs
+    ahead_start = ahead_pending && !job_start && !update_busy && !advanced[ahead_pose];
+    if (ahead_start) begin
+      job_start = 1'b1;
+      job_kind = ADVANCE_P;
+      job_pose = ahead_pose;
+    end
+  end
+
+  // A pose's p is advanced once between UPDATE and the next UPDATE, either
+  // when it is requested or ahead of its request. START marks every pose
+  // as advanced, so p = z is returned unchanged in the first product.
+  logic request_next_p;
+
+  always_comb begin
+    start_command = state == IDLE && head_valid && head_kind == KIND_COMMAND && pop;
+    request_next_p = state == IDLE && head_valid && head_kind == KIND_REQUEST && own_pose && pop
+                  && !head_data[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advanced <= '0;
+      ahead_pending <= 1'b0;
+      ahead_pose <= '0;
+    end else if (start_command && (head_index[2:0] == START || head_index[2:0] == UPDATE)) begin
+      advanced <= {32{head_index[2:0] == START}};
+      ahead_pending <= 1'b0;
+    end else begin
+      if (request_next_p) begin
+        advanced[head_index[7:3]] <= 1'b1;
+        ahead_pending <= head_index[7:3] != 5'd31;
+        ahead_pose <= head_index[7:3] + 5'd1;
+      end else if (ahead_start || (ahead_pending && advanced[ahead_pose])) begin
+        ahead_pending <= 1'b0;
+      end
+      if (ahead_start) begin
+        advanced[ahead_pose] <= 1'b1;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -279,6 +353,7 @@ module tile_seq (
   // ---------------------------------------------------------------------------
 
   logic       load_desc;
+  logic       offload;
   logic       desc_next_buffer;
   logic [6:0] desc_next_slot;
   logic [4:0] desc_next_pose;
@@ -293,6 +368,7 @@ module tile_seq (
     desc_next_pose = emit_column[7:3];
     desc_next_z = 1'b0;
     desc_next_complete = !row_later[emit_column[7:3]];
+    offload = 1'b0;
     pose_loop = state == PRECONDITION && pose_count != 6'd32;
     if (pose_loop) begin
       load_desc = desc_free;
@@ -308,6 +384,8 @@ module tile_seq (
         desc_next_buffer = 1'b0;
         desc_next_pose = entry_row;
         desc_next_complete = entry_last && emit_column > {entry_row, tile_id};
+        offload = first_block && engine_free && !(desc_valid && desc_engine) && !desc_next_complete
+               && view_whole && !row_near && desc_pose != entry_row && emit_column < LAST_OFFLOAD;
       end
     end
   end
@@ -331,6 +409,8 @@ module tile_seq (
       desc_z <= desc_next_z;
       desc_complete <= desc_next_complete;
       desc_new_vector <= pose_loop || first_block;
+      desc_engine <= offload;
+      desc_peek <= offload && next_in_column;
     end
   end
 
@@ -384,7 +464,7 @@ module tile_seq (
           if (diag_pending) begin
             diag_pending <= 1'b0;
           end
-          first_block <= 1'b0;
+          first_block <= offload && next_in_column;
         end else if (emitting && !diag_pending && entry_ready
                      && !(entry_valid && entry_column == emit_column)) begin
           emitting <= 1'b0;
@@ -406,10 +486,7 @@ module tile_seq (
   // Commands
   // ---------------------------------------------------------------------------
 
-  logic start_command;
-
   always_comb begin
-    start_command = state == IDLE && head_valid && head_kind == KIND_COMMAND && pop;
     product_start = start_command && head_index[2:0] == PRODUCT;
     loader_start = start_command && (head_index[2:0] == INVERT || head_index[2:0] == PRODUCT
                                      || head_index[2:0] == START || head_index[2:0] == UPDATE);
@@ -463,7 +540,6 @@ module tile_seq (
     if (!rst_n) begin
       state <= RESET_CLEAR;
       clear_count <= '0;
-      fresh <= 1'b0;
       lambda <= '0;
       delta <= '0;
       alpha <= '0;
@@ -503,13 +579,11 @@ module tile_seq (
               INVERT: state <= INVERTING;
               START: begin
                 state <= PRECONDITION;
-                fresh <= 1'b1;
                 dot_mode <= MODE_RZ;
                 dot_copy <= 1'b1;
               end
               UPDATE: begin
                 state <= PRECONDITION;
-                fresh <= 1'b0;
                 dot_mode <= MODE_RZ;
                 dot_copy <= 1'b0;
               end

@@ -9,7 +9,8 @@
 // give it with the request.
 module vector_unit #(
   parameter int USERS = 4,
-  parameter int TAG   = 10
+  parameter int TAG   = 10,
+  parameter int CHAIN = USERS - 1
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -31,7 +32,7 @@ module vector_unit #(
 );
 
   localparam int FORWARD_USER = 0;
-  localparam int CHAIN_USER = USERS - 1;
+  localparam int CHAIN_USER = CHAIN;
 
   // ---------------------------------------------------------------------------
   // Arbitration

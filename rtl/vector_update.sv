@@ -59,6 +59,7 @@ module vector_update (
   localparam logic [2:0] UPDATE_R = 3'd3;
   localparam logic [2:0] START_R = 3'd4;
   localparam logic [2:0] ADVANCE_X = 3'd5;
+  localparam logic [2:0] ADVANCE_P = 3'd6;
 
   localparam logic [31:0] SIGN = 32'h8000_0000;
 
@@ -73,10 +74,14 @@ module vector_update (
   logic [1:0] read_word;
   logic [2:0] op_count;
   logic [1:0] claimed;
+  logic       forming;
+  logic       emitting;
 
   always_comb begin
+    forming = kind == NEXT_P || kind == ADVANCE_P;
+    emitting = kind == FIRST_P || kind == READ_X;
     case (kind)
-      NEXT_P: op_count = 3'd4;
+      NEXT_P, ADVANCE_P: op_count = 3'd4;
       UPDATE_R, ADVANCE_X: op_count = 3'd2;
       default: op_count = 3'd0;
     endcase
@@ -96,8 +101,8 @@ module vector_update (
   always_comb begin
     b_bank = 3'd4;
     b_address = 8'(8'd96 + 8'd32 * read_word + read_pose);
-    b_used = kind == NEXT_P || kind == UPDATE_R;
-    c_used = kind == NEXT_P || kind == ADVANCE_X;
+    b_used = forming || kind == UPDATE_R;
+    c_used = forming || kind == ADVANCE_X;
     case (kind)
       UPDATE_R: begin
         a_bank = 3'd4;
@@ -139,7 +144,7 @@ module vector_update (
   // Next p issues its p operations ahead of its x operations, so the
   // answer leaves as early as possible.
   always_comb begin
-    step = (kind == NEXT_P) ? op ^ 2'd2 : op;
+    step = forming ? op ^ 2'd2 : op;
     emit = holding && op_count == 3'd0;
     vector_request = holding && op_count != 3'd0;
     issue_done = emit || (vector_request && vector_grant && 3'(op) == op_count - 3'd1);
@@ -202,12 +207,12 @@ module vector_update (
       end
     end
 
-    // Next p
+    // Next p, answered unless it is formed ahead of its request
     if (vector_result_valid && result_op == 2'd3) begin
       write_bank[3] = 1'b1;
       write_address[3] = 8'(8'd96 + 8'd32 * result_word + result_pose);
       write_data[3] = {vector_result, hold};
-      push = 1'b1;
+      push = kind == NEXT_P;
       push_kind = result_word;
       push_index = {result_pose, tile_id};
       push_data = {vector_result, hold};
@@ -244,8 +249,10 @@ module vector_update (
   // Read stage
   // ---------------------------------------------------------------------------
 
-  // One read is in flight at a time, and it lands when the issue stage has
-  // let go of its operands. Operations of an UPDATE are never refused the
+  // A read lands when the issue stage has let go of its operands. Answers
+  // that leave straight from the read have their reads back to back, because
+  // each lands in the cycle in which the one before it is emitted. Other jobs
+  // keep one read in flight. Operations of an UPDATE are never refused the
   // vector unit, so its next read may go while the last operation issues.
   // Next p reads ahead in the same way, but the loader can take the vector
   // unit from it, so a read that lands on busy operands is dropped and
@@ -270,10 +277,10 @@ module vector_update (
       read_banks[read_word] = 1'b1;
     end
     read_ahead = vector_grant && ((kind == UPDATE_R && 3'(op) + 3'd2 >= op_count)
-                                  || (kind == NEXT_P && 3'(op) + 3'd3 >= op_count));
+                                  || (forming && 3'(op) + 3'd3 >= op_count));
     land = in_flight[2] && (!holding || issue_done);
     miss = in_flight[2] && !land;
-    read_ready = reading && in_flight == 2'b00
+    read_ready = reading && (in_flight == 2'b00 || emitting)
               && (!holding || emit || read_ahead)
               && !(|(read_banks & write_bank))
               && !(stages && read_word == 2'd0 && {1'b0, claimed} >= {1'b0, stage_space});

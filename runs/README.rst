@@ -90,13 +90,13 @@ below, oldest first.
    * - ``throughput.rst``
      - top
      - RTL simulation
-     - 3,428 cycles an iteration (limit 3,360)
+     - 3,165 cycles an iteration (limit 3,360)
      -
      -
      -
      -
      -
-     - ``262158c``
+     -
    * - ``solver_top_place.rst`` (third run)
      - top
      - detailed placement

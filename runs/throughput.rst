@@ -13,68 +13,106 @@ The testbench's ``workload`` run solves the full, evenly spread window twice,
 with 2 and then 6 iterations, and divides the difference of the two times
 from the ``SOLVE`` beat to the first ``INCREMENT`` beat by 4. The limit is
 3,360 cycles. The run was made with ``signoff run signoff/solver_top.toml
---only lock,design,bench`` and with ``make -f tests/top/Makefile TILE=rtl``
-on the same RTL. The bench printed::
+--only lock,design,bench`` on the RTL of this record. All twelve bench runs
+passed bit-exact, and the bench printed::
 
+    workload solve 2: 6 iterations, PCG cycles 18962, 3160 per iteration, last product cycles 2456, LANES 2
     FIGURE lanes 2
-    FIGURE block_cycles 19
-    BENCH FAIL test=workload,seed=1: workload: a PCG iteration takes 3428.4
-    clk_core cycles, above 3360
+    FIGURE block_cycles 17
+    FIGURE cg_iteration_cycles 3165
 
-The figures before and after the change of this run are listed in the
-following table, in ``clk_core`` cycles.
+The figures before and after the changes of this run are listed in the
+following table, in ``clk_core`` cycles. The middle column has the first
+change alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Plan
-     - First RTL
+     - Before
+     - p formed ahead
      - After
    * - PCG iteration
      - about 3,230
-     - 3,593
-     - 3,429
-   * - last product (144 blocks)
+     - 3,428
+     - 3,405
+     - 3,165
+   * - ``block_cycles``
+     - 18
+     - 19
+     - 19
+     - 17
+   * - last product
      - 2,592
-     - 2,880
      - 2,719
+     - 2,690
+     - 2,456
    * - request to launch of a vector
      - about 25
-     - 42
-     - 39
+     - 39.4
+     - 34.0
+     - 32.4
+   * - lane cycles of the product, tile 0
+     - 2,592
+     - 2,592
+     - 2,592
+     - about 2,340
    * - UPDATE with the r.z sum
      - about 512
-     - 664
+     - 661
+     - 661
      - 661
    * - p.q tail and reduction, alpha
      - about 75
-     - 121
      - 127
+     - 127
+     - 143
 
-2 Diagnosis
-===========
+The tile synthesis of ``make synth-tile`` counts 73,941 cells against 70,775
+for the RTL before the changes, both synthesized the same way, so the changes
+add 3,166 cells (4.5%) a tile. The rough mapping of ``tests/tile/cells.tcl``
+gives 55,270 against 52,688 cells.
 
-The product was starved by the request path: with four requests in flight in
-the reorder buffer, a vector came back every 10.5 cycles on average, while an
-evenly spread window needs one about every 10.1 cycles. The tile's answer to
-a next-p request waited for both x updates before sending the new p, and the
-result port added a cycle through an empty buffer. Both were shortened, and
-a finished block is reported four cycles earlier.
+2 Cause and Fix
+===============
 
-UPDATE is the remaining gap. It forms z = M r on the two block lanes at 18
-cycles a pose, while the plan spreads z over all three FMAs. A trial that
-moved two rows of every third pose onto the vector unit stayed bit-exact but
-did not gain, because the vector unit is then saturated by the r update and
-the serial r.z sum. An eight-entry reorder buffer gained 24 cycles for 1,585
-more cells and was not kept.
+Two causes were found by tracing one iteration in simulation. First, a
+request for next p took 24 to 27 cycles inside the tile, because x and p were
+formed only when the request arrived and the loader's damping took every
+other vector-unit slot at the start of a product. Second, the lanes were busy
+in every cycle of the product and of UPDATE, so the iteration could not fall
+below 2,592 + 576 cycles plus about 190 cycles of reduction and start-up
+latency, while the vector unit stood idle for about two thirds of a product.
+
+A tile now forms next p of its pose l+1 on the vector unit as soon as it has
+answered the request for pose l, and answers that request straight from the
+pose bank. Reads for such answers go back to back. A pose is advanced once
+between two ``UPDATE`` commands, so the results stay bit-exact, and the
+interface states the rule.
+
+The second change moves whole off-diagonal blocks onto the vector unit. The
+walk hands a block to an engine in ``block_product`` when it is the first
+block of its column, does not complete its row, its row is not in the next
+five index entries, and the column is below 240. The engine copies p from the
+stage, reads q from bank 4 once the lane blocks of that pose are written,
+issues the 36 operations column by column in the order of the lanes, and
+writes q back. A lane block of the same pose waits for the write. Each tile
+hands over 14 or 15 of its 144 blocks a product, at about 100 cycles each.
+Its block words come through the contribution read port and the contribution
+addend register, which are idle during a walk, and the dot products keep
+priority over it on the vector unit.
 
 3 Open
 ======
 
-The iteration misses its limit by 69 cycles (2%), and ``block_cycles``
-misses 18 by one cycle, since the last product includes its start and tail.
-Both stand as open items of the testbench. With ``LANES`` = 3 the tile's own
-testbench measured a product of 1,783 cycles and an UPDATE of 527 cycles,
-which would meet the limit at the cost of one more lane of about 6,800 cells. That
-is an estimate from the tile figures, not a run of the workload.
+The added cells are about three times the 1,000 cells a tile set aside for
+the throughput fix. Nearly all of them are the engine's, in its p, q and
+operand registers and their multiplexers, while forming p ahead takes about
+200 cells. Without the engine the iteration takes 3,405 cycles, above the
+limit.
+
+The tile was synthesized but not placed with these changes, so the timing of
+the new paths is not measured. The engine's block bank and address are
+registered a cycle ahead, and its block words and q pass through existing
+registers. UPDATE and the reductions are unchanged.
