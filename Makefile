@@ -7,6 +7,7 @@ THREADS       ?= 4
 BUILD         ?= build
 FLOW_HOME     ?= /opt/orfs/flow
 PYTHON        ?= python3
+PYTHON_EXE    ?= $(PYTHON)
 YOSYS         ?= yosys
 OPENROAD      ?= openroad -exit -no_init -threads $(THREADS)
 SIGNOFF       ?= signoff
@@ -28,6 +29,8 @@ TOP_SDC       := constraints/solver_top.sdc constraints/solver_top_func.sdc cons
 .PHONY: all synth-tile floorplan-tile scan-tile global-tile place-tile abstract-tile \
         synth-top floorplan-top place-top ci-flow ci-checks-tile check-floorplan \
         check-floorplan-top check-floorplan-selftest images clean-tile clean-top FORCE
+.PHONY: signoff
+.PHONY: cts-tile groute-tile route-tile final-tile cts-top groute-top route-top final-top
 .PHONY: stitch-tile stitch-top stitch-selftest scan-sim-tile scan-sim-top scan-sim-selftest \
         reset-xcheck-tile reset-xcheck-top reset-xcheck-selftest
 
@@ -47,6 +50,30 @@ endef
 
 $(BUILD):
 	mkdir -p $(BUILD)
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEFS    := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The layer file names its LEFs relative to the DEF's folder, so it is
+# written beside the DEF. The SRAMs have no layout and stay empty cells.
+define gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(2)/klayout.lyt --lef-files $(CELL_LEFS) $(3) --reference-dir $(2) \
+	  > $(2)/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def \
+	  -rd in_files="$(4)" -rd seal_file="" -rd out_file=$(basename $@).part.gds -rd tech_file=$(2)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(2)/logs/gds.log 2>&1 \
+	  || { tail -20 $(2)/logs/gds.log; exit 1; }
+	@if grep -q "WARNING.*LEF Cell" $(2)/logs/gds.log; then grep "LEF Cell" $(2)/logs/gds.log | head; fi
+	mv $(basename $@).part.gds $@
+endef
 
 # ---------------------------------------------------------------------------
 # Tile
@@ -94,17 +121,55 @@ $(TILE)/placed.odb: $(TILE)/placed.stamp
 # Abstract for the top: one session per corner, so that each view keeps its
 # own clock-to-output, and the LEF last
 ABSTRACT := $(TILE)/abstract
-$(TILE)/abstract.stamp: $(COMMON_FLOW) flow/abstract.tcl $(TILE_SDC) $(TILE)/placed.odb FORCE
-	$(call stamp,)
+ABSTRACT_SOURCE ?= final
+$(TILE)/abstract.stamp: $(COMMON_FLOW) flow/abstract.tcl $(TILE_SDC) $(TILE)/$(ABSTRACT_SOURCE).odb FORCE
+	$(call stamp,$(ABSTRACT_SOURCE))
 $(ABSTRACT)/solver_tile.lef: $(TILE)/abstract.stamp
 	@mkdir -p $(ABSTRACT)
 	for corner in slow typical fast; do \
-	  $(TILE_ENV) CORNER=$$corner VIEW_DIR=$(ABSTRACT) \
+	  $(TILE_ENV) CORNER=$$corner VIEW_DIR=$(ABSTRACT) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 	    $(OPENROAD) flow/abstract.tcl > $(TILE)/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(TILE)/logs/abstract_$$corner.log; exit 1; }; \
 	done
-	$(TILE_ENV) CORNER=lef VIEW_DIR=$(ABSTRACT) $(OPENROAD) flow/abstract.tcl > $(TILE)/logs/abstract_lef.log 2>&1 \
+	$(TILE_ENV) CORNER=lef VIEW_DIR=$(ABSTRACT) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) flow/abstract.tcl > $(TILE)/logs/abstract_lef.log 2>&1 \
 	  || { tail -20 $(TILE)/logs/abstract_lef.log; exit 1; }
+
+# Clock tree, routing and fill from the stitched netlist
+$(TILE)/cts.stamp: $(COMMON_FLOW) flow/cts.tcl $(TILE_SDC) $(TILE)/stitched.odb FORCE
+	$(call stamp,$(TILE_SETTINGS))
+$(TILE)/cts.odb: $(TILE)/cts.stamp
+	$(TILE_ENV) $(OPENROAD) flow/cts.tcl > $(TILE)/logs/cts.log 2>&1 \
+	  || { tail -20 $(TILE)/logs/cts.log; exit 1; }
+	@grep -E "^worst slack|^tns|^failing" $(TILE)/logs/cts.log
+
+$(TILE)/groute.stamp: $(COMMON_FLOW) flow/groute.tcl $(TILE_SDC) $(TILE)/cts.odb FORCE
+	$(call stamp,$(TILE_SETTINGS))
+$(TILE)/groute.odb: $(TILE)/groute.stamp
+	$(TILE_ENV) $(OPENROAD) flow/groute.tcl > $(TILE)/logs/groute.log 2>&1 \
+	  || { tail -20 $(TILE)/logs/groute.log; exit 1; }
+	@grep -E "^worst slack|^tns|^failing|Total.*overflow|^\[INFO GRT-0096" $(TILE)/logs/groute.log
+
+$(TILE)/route.stamp: $(COMMON_FLOW) flow/route.tcl $(TILE)/groute.odb FORCE
+	$(call stamp,$(TILE_SETTINGS))
+$(TILE)/route.odb: $(TILE)/route.stamp
+	$(TILE_ENV) $(OPENROAD) flow/route.tcl > $(TILE)/logs/route.log 2>&1 \
+	  || { tail -20 $(TILE)/logs/route.log; exit 1; }
+	@grep -E "violations|DRT-0198" $(TILE)/logs/route.log | tail -3
+
+$(TILE)/final.stamp: $(COMMON_FLOW) flow/final.tcl $(TILE)/route.odb FORCE
+	$(call stamp,$(TILE_SETTINGS))
+$(TILE)/final.odb: $(TILE)/final.stamp
+	$(TILE_ENV) $(OPENROAD) flow/final.tcl > $(TILE)/logs/final.log 2>&1 \
+	  || { tail -20 $(TILE)/logs/final.log; exit 1; }
+	@grep -E "^worst slack|^tns|^failing" $(TILE)/logs/final.log
+
+$(TILE)/final.gds: $(TILE)/final.odb
+	$(call gds,solver_tile,$(TILE),$(SRAM_LEFS),$(CELL_GDS))
+
+cts-tile:       $(TILE)/cts.odb
+groute-tile:    $(TILE)/groute.odb
+route-tile:     $(TILE)/route.odb
+final-tile:     $(TILE)/final.gds
 
 synth-tile:     $(TILE)/synth.v
 floorplan-tile: $(TILE)/floorplan.odb
@@ -118,7 +183,8 @@ abstract-tile:  $(ABSTRACT)/solver_tile.lef
 # ---------------------------------------------------------------------------
 
 TOP_SETTINGS := PERIOD_PS=$(PERIOD_PS) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 PLACE_DENSITY=0.70
-TOP_VIEWS    := BLOCK_LEFS=$(ABSTRACT)/solver_tile.lef BLOCK_LIB_SLOW=$(ABSTRACT)/solver_tile_slow.lib
+TOP_VIEWS    := BLOCK_LEFS=$(ABSTRACT)/solver_tile.lef BLOCK_LIB_SLOW=$(ABSTRACT)/solver_tile_slow.lib \
+                BLOCK_LIB_FAST=$(ABSTRACT)/solver_tile_fast.lib BLOCK_LATENCY=$(ABSTRACT)/clock_latency_slow.txt
 TOP_ENV      := DESIGN=solver_top OUT_DIR=$(TOP) BUILD_DIR=$(BUILD) $(TOP_SETTINGS) $(TOP_VIEWS) \
                 SDC_FILES=constraints/solver_top_func.sdc
 
@@ -157,6 +223,42 @@ $(TOP)/placed.odb: $(TOP)/placed.stamp
 	$(TOP_ENV) $(OPENROAD) flow/place_detail.tcl > $(TOP)/logs/placed.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/placed.log; exit 1; }
 	@grep -E "^worst slack|^tns" $(TOP)/logs/placed.log
+
+$(TOP)/cts.stamp: $(COMMON_FLOW) flow/cts.tcl $(TOP_SDC) $(TOP)/stitched.odb $(ABSTRACT)/solver_tile.lef FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(TOP_ENV) $(OPENROAD) flow/cts.tcl > $(TOP)/logs/cts.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/cts.log; exit 1; }
+	@grep -E "^balance|^worst slack|^tns|^failing" $(TOP)/logs/cts.log
+
+$(TOP)/groute.stamp: $(COMMON_FLOW) flow/groute.tcl $(TOP_SDC) $(TOP)/cts.odb FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP)/groute.odb: $(TOP)/groute.stamp
+	$(TOP_ENV) $(OPENROAD) flow/groute.tcl > $(TOP)/logs/groute.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/groute.log; exit 1; }
+	@grep -E "^worst slack|^tns|^failing|Total.*overflow" $(TOP)/logs/groute.log
+
+$(TOP)/route.stamp: $(COMMON_FLOW) flow/route.tcl $(TOP)/groute.odb FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(TOP_ENV) $(OPENROAD) flow/route.tcl > $(TOP)/logs/route.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/route.log; exit 1; }
+	@grep -E "violations|DRT-0198" $(TOP)/logs/route.log | tail -3
+
+$(TOP)/final.stamp: $(COMMON_FLOW) flow/final.tcl $(TOP)/route.odb FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(TOP_ENV) $(OPENROAD) flow/final.tcl > $(TOP)/logs/final.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/final.log; exit 1; }
+	@grep -E "^worst slack|^tns|^failing" $(TOP)/logs/final.log
+
+$(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds
+	$(call gds,solver_top,$(TOP),$(SRAM_LEFS) $(ABSTRACT)/solver_tile.lef,$(CELL_GDS) $(TILE)/final.gds)
+
+cts-top:       $(TOP)/cts.odb
+groute-top:    $(TOP)/groute.odb
+route-top:     $(TOP)/route.odb
+final-top:     $(TOP)/final.gds
 
 synth-top:     $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
@@ -281,6 +383,21 @@ ci-flow:
 	$(SIGNOFF) run signoff/solver_top.toml --early $(TOP)/synth.v
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# Both levels to GDS, then the sign-off runs, tile first, since the top's
+# run reads the tile's. A failing run does not stop the other checks.
+signoff: $(TILE)/final.gds $(ABSTRACT)/solver_tile.lef $(TOP)/final.gds
+	@status=0; \
+	$(SIGNOFF) run signoff/solver_tile.toml || status=1; \
+	$(SIGNOFF) run signoff/solver_top.toml || status=1; \
+	exit $$status
+
+# Own layout, flat timing and IR drop checks
+include flow/checks.mk
 
 # ---------------------------------------------------------------------------
 # Pictures and housekeeping

@@ -27,10 +27,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_*]
 # Mode
 # ---------------------------------------------------------------------------
 
+# Functional mode holds the scan enable low, so shift paths are not timed
+# against the functional period. The layout flow sets flow_scan_free and
+# leaves the enable timed, so that repair buffers its fan-out and the shift
+# paths get hold repair.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-if {$tile_mode eq "func"} {
-  # Functional mode holds the scan enable low, so shift paths are not timed
-  # against the functional period.
+if {$tile_mode eq "func" && ![info exists ::flow_scan_free]} {
   set_case_analysis 0 [get_ports scan_en]
   set scan_inputs [get_ports {scan_in[*]}]
 }
@@ -82,3 +84,10 @@ set_input_delay  {*}$outside -max $tile_budget $scan_inputs
 set_input_delay  {*}$outside -min 0            $scan_inputs
 set_output_delay {*}$outside -max $tile_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0            [get_ports {scan_out[*]}]
+
+# The layout flow times the scan enable at the functional period, where it
+# never switches, so it gets the whole period there. The shift mode keeps
+# its budget.
+if {[info exists ::flow_scan_free]} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}

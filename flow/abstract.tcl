@@ -25,9 +25,30 @@ if {$corner ne "lef"} {
   set ::tile_abstract 1
   read_sdc_files
   set_parasitic_layers
-  estimate_parasitics -placement
+  if {$source in {route final}} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
+  if {$source ni {placed stitched}} {
+    set_propagated_clock [all_clocks]
+  }
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name solver_tile_$corner -cell_name solver_tile $view/solver_tile_$corner.lib
+
+  # Clock arrival at the registers and SRAMs, which the top balances
+  # against its own registers
+  set sinks [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]]
+  set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals])}]
+  set latency [open $view/clock_latency_$corner.txt w]
+  puts $latency [format "sinks %d min %.1f mean %.1f max %.1f" [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+  close $latency
+  if {$corner eq "slow" && $source in {route final}} {
+    write_spef $view/solver_tile.spef
+  }
   exit
 }
 

@@ -15,6 +15,9 @@ estimate_parasitics -placement
 # Repair
 # ---------------------------------------------------------------------------
 
+# A fan-out limit makes repair build trees for the scan enable and the
+# resets, where the slew repair alone strings buffers in a chain
+set_max_fanout 32 [current_design]
 repair_design
 detailed_placement
 estimate_parasitics -placement

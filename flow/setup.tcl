@@ -62,9 +62,13 @@ proc set_parasitic_layers {} {
   set_wire_rc -clock -layer M5
 }
 
-proc load_stage {odb} {
+# Layout stages time the scan enable as a data input (see the SDC). Once
+# the tree is built, the port budgets follow its mean arrival.
+proc load_stage {odb {corners slow} {tree_built 0}} {
   read_db $odb
-  read_timing
+  read_timing $corners
+  set ::flow_scan_free 1
+  set ::clock_tree_built $tree_built
   read_sdc_files
   set_parasitic_layers
   set_dont_use $::dont_use_cells

@@ -44,6 +44,10 @@ step crossing   make -f tests/cdc/Makefile
 step tile       make -f tests/tile/Makefile
 step model      python3 -m model.check_model
 
+# read-modify-write and broadcast bounds, each with its self-test
+step bounds          make -f tests/bounds/Makefile
+step bounds_selftest make -f tests/bounds/Makefile selftest
+
 # sign-off subsets
 step signoff_tile_bench signoff_step build/ci/signoff_tile.txt signoff/solver_tile.toml --only lock,design,bench --out build/signoff-ci/solver_tile
 step signoff_top_bench  signoff_step build/ci/signoff_top.txt  signoff/solver_top.toml  --only lock,design,bench --out build/signoff-ci/solver_top

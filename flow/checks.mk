@@ -1,0 +1,154 @@
+# ---------------------------------------------------------------------------
+# checks.mk  Own layout, flat timing and IR drop checks
+# ---------------------------------------------------------------------------
+
+CHECKS         := $(BUILD)/checks
+STA            ?= sta
+SIGNOFF_OUT    ?= $(BUILD)/signoff
+TILE_LAYOUT    ?= $(TILE)/route.odb
+TOP_LAYOUT     ?= $(TOP)/route.odb
+FLAT_CORNERS   := SS FF
+PLACEMENT_ONLY ?=
+
+CHECK_TARGETS  := check-layout-tile check-layout-top check-layout-selftest flat-netlists \
+                  flat-timing flat-timing-selftest ir-sum ir-sum-selftest
+
+.PHONY: $(CHECK_TARGETS)
+
+# The checks share the machine with place-and-route runs
+$(CHECK_TARGETS): override THREADS = 2
+
+# Inputs are tested in the recipes and never made prerequisites, so that no
+# check can start a place-and-route stage through the content stamps
+define need_file
+	@test -f $(1) || { echo "FAIL  input          no file $(1)"; exit 1; }
+endef
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+check-layout-tile:
+	$(call need_file,$(TILE_LAYOUT))
+	@mkdir -p $(CHECKS)
+	$(TILE_ENV) OUT_DIR=$(CHECKS) CHECK_DIR=$(CHECKS) LEVEL=solver_tile ODB=$(TILE_LAYOUT) \
+	  $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(CHECKS)/layout_tile.log; exit $${PIPESTATUS[0]}
+
+check-layout-top:
+	$(call need_file,$(TOP_LAYOUT))
+	@mkdir -p $(CHECKS)
+	$(TOP_ENV) OUT_DIR=$(CHECKS) CHECK_DIR=$(CHECKS) LEVEL=solver_top ODB=$(TOP_LAYOUT) \
+	  $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(CHECKS)/layout_top.log; exit $${PIPESTATUS[0]}
+
+# A damaged copy of the tile must fail on each rule that was broken, and on
+# skew with its limit tightened to 1 ps. The routed tile is used once it
+# exists, so that the wire rules are damaged too.
+SELFTEST_LAYOUT ?= $(if $(wildcard $(TILE)/route.odb),$(TILE)/route.odb,$(TILE)/placed.odb)
+LAYOUT_SELFTEST := $(CHECKS)/layout_selftest
+
+check-layout-selftest:
+	$(call need_file,$(SELFTEST_LAYOUT))
+	@mkdir -p $(LAYOUT_SELFTEST)
+	LEVEL=solver_tile ODB=$(SELFTEST_LAYOUT) OUT=$(LAYOUT_SELFTEST)/damaged.odb \
+	  $(OPENROAD) scripts/damage_layout.tcl > $(LAYOUT_SELFTEST)/damage.log 2>&1 \
+	  || { tail -5 $(LAYOUT_SELFTEST)/damage.log; exit 1; }
+	@grep "^damaged" $(LAYOUT_SELFTEST)/damage.log
+	@if $(TILE_ENV) OUT_DIR=$(CHECKS) CHECK_DIR=$(LAYOUT_SELFTEST) LEVEL=solver_tile \
+	    ODB=$(LAYOUT_SELFTEST)/damaged.odb LIMITS="skew_ps 1" \
+	    $(OPENROAD) scripts/check_layout.tcl > $(LAYOUT_SELFTEST)/check.log 2>&1; then \
+	  echo "check_layout passed a damaged layout"; exit 1; \
+	fi; \
+	if ! grep -q "^check_layout solver_tile: [0-9]* failed" $(LAYOUT_SELFTEST)/check.log; then \
+	  tail -5 $(LAYOUT_SELFTEST)/check.log; echo "check_layout failed for another reason"; exit 1; \
+	fi; \
+	for item in $$(sed -n 's/^damaged \([a-z-]*\):.*/\1/p' $(LAYOUT_SELFTEST)/damage.log) skew; do \
+	  grep -m 1 "^FAIL  $$item " $(LAYOUT_SELFTEST)/check.log \
+	    || { echo "check_layout missed the damaged $$item"; exit 1; }; \
+	done; \
+	echo "check_layout failed the damaged layout, as it must"
+
+# ---------------------------------------------------------------------------
+# Flat timing
+# ---------------------------------------------------------------------------
+
+# Netlists of the placed levels, for work before the sign-off runs exist
+flat-netlists:
+	@mkdir -p $(CHECKS)
+	@for level in solver_tile solver_top; do \
+	  test -f $(BUILD)/$$level/placed.odb || { echo "FAIL  input          no file $(BUILD)/$$level/placed.odb"; exit 1; }; \
+	  printf 'read_db %s\nwrite_verilog %s\n' $(BUILD)/$$level/placed.odb $(CHECKS)/$${level}_placed.v \
+	    > $(CHECKS)/write_$$level.tcl; \
+	  $(OPENROAD) $(CHECKS)/write_$$level.tcl > $(CHECKS)/write_$$level.log 2>&1 \
+	    || { tail -5 $(CHECKS)/write_$$level.log; exit 1; }; \
+	  echo "wrote $(CHECKS)/$${level}_placed.v"; \
+	done
+
+ifeq ($(PLACEMENT_ONLY),1)
+FLAT_INPUTS   := SIGNOFF_DIR=$(SIGNOFF_OUT) TOP_NETLIST=$(CHECKS)/solver_top_placed.v \
+                 TILE_NETLIST=$(CHECKS)/solver_tile_placed.v
+FLAT_ENV      := $(FLAT_INPUTS) PLACEMENT_ONLY=1
+FLAT_NETLISTS := flat-netlists
+else
+FLAT_INPUTS   := SIGNOFF_DIR=$(SIGNOFF_OUT)
+FLAT_ENV      := $(FLAT_INPUTS)
+FLAT_NETLISTS :=
+endif
+FLAT_STA = $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
+
+# One session per corner
+flat-timing: $(FLAT_NETLISTS)
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  $(FLAT_ENV) CORNER=$$corner $(FLAT_STA) > $(CHECKS)/flat_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|NOTE)  |^      |^flat_timing " $(CHECKS)/flat_$$corner.log \
+	    || { tail -5 $(CHECKS)/flat_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+
+# The slow corner must fail with a missing tile SPEF, and with limits that
+# no layout meets: a setup slack of one period and no skew at all
+FLAT_SELFTEST := $(CHECKS)/flat_selftest
+
+flat-timing-selftest: $(FLAT_NETLISTS)
+	@mkdir -p $(FLAT_SELFTEST)
+	@if $(FLAT_INPUTS) PLACEMENT_ONLY=0 TILE_SPEF=$(FLAT_SELFTEST)/missing.spef CORNER=SS \
+	    $(FLAT_STA) > $(FLAT_SELFTEST)/missing.log 2>&1; then \
+	  echo "flat_timing passed without a tile SPEF"; exit 1; \
+	fi; \
+	grep "^FAIL  parasitics" $(FLAT_SELFTEST)/missing.log \
+	  || { tail -5 $(FLAT_SELFTEST)/missing.log; echo "flat_timing failed for another reason"; exit 1; }
+	@if $(FLAT_ENV) CORNER=SS LIMITS="setup_ps 1176 skew_ps 0" \
+	    $(FLAT_STA) > $(FLAT_SELFTEST)/tight.log 2>&1; then \
+	  echo "flat_timing passed with limits no layout meets"; exit 1; \
+	fi; \
+	if ! grep -q "^flat_timing SS: .*[0-9]* failed" $(FLAT_SELFTEST)/tight.log; then \
+	  tail -5 $(FLAT_SELFTEST)/tight.log; echo "flat_timing failed for another reason"; exit 1; \
+	fi; \
+	for item in setup skew; do \
+	  grep -m 1 "^FAIL  $$item " $(FLAT_SELFTEST)/tight.log \
+	    || { echo "flat_timing missed the tightened $$item limit"; exit 1; }; \
+	done; \
+	echo "flat_timing failed the missing SPEF and the tightened limits, as it must"
+
+# ---------------------------------------------------------------------------
+# IR drop
+# ---------------------------------------------------------------------------
+
+ir-sum:
+	$(PYTHON) scripts/ir_sum.py --tile $(SIGNOFF_OUT)/solver_tile --top $(SIGNOFF_OUT)/solver_top
+
+# A copy with the tile's power drops raised by 2% of the supply and the
+# top's ground file removed must fail on both rails
+ir-sum-selftest:
+	@mkdir -p $(CHECKS)/ir_selftest
+	@if $(PYTHON) scripts/ir_sum.py --tile $(SIGNOFF_OUT)/solver_tile --top $(SIGNOFF_OUT)/solver_top \
+	    --damage $(CHECKS)/ir_selftest > $(CHECKS)/ir_selftest/ir_sum.log 2>&1; then \
+	  echo "ir_sum passed a damaged copy"; exit 1; \
+	elif grep -q "^FAIL  ir/VDD .*limit" $(CHECKS)/ir_selftest/ir_sum.log && \
+	     grep -q "^FAIL  ir/VSS .*no file" $(CHECKS)/ir_selftest/ir_sum.log; then \
+	  grep "^FAIL" $(CHECKS)/ir_selftest/ir_sum.log; \
+	  echo "ir_sum failed the damaged copy, as it must"; \
+	else \
+	  cat $(CHECKS)/ir_selftest/ir_sum.log; echo "ir_sum failed for another reason"; exit 1; \
+	fi

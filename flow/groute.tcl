@@ -1,0 +1,58 @@
+# ---------------------------------------------------------------------------
+# groute.tcl  Global route and repair on its parasitics
+# ---------------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/rules.tcl
+suppress_message STA 1212
+load_stage $out_dir/cts.odb {slow fast} 1
+set_propagated_clock [all_clocks]
+
+set clock_layers [split $::env(CLOCK_LAYERS) -]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+apply_clock_rules {*}$clock_layers
+apply_padding
+set reports $out_dir/reports
+file mkdir $reports
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+# M2 carries most pin access, so it keeps more room than the upper layers
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-[lindex [split $::env(SIGNAL_LAYERS) -] 1] 0.25
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+
+# ---------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+save_stage groute
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "failing setup endpoints: [sta::endpoint_violation_count max]"
+puts "failing hold endpoints: [sta::endpoint_violation_count min]"
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/groute_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $reports/groute_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.txt
+report_clock_skew -setup -digits 1
