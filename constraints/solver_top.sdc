@@ -28,13 +28,9 @@ set scan_inputs [get_ports {scan_en scan_in[*]}]
 if {$top_mode eq "func"} {
   # Functional mode: the reset synchronizers are in use and the scan enable
   # is low, so neither test path is timed at the functional periods.
-  # The layout flow sets flow_scan_free and leaves the enable timed, so that
-  # repair buffers its fan-out and the shift paths get hold repair.
   set_case_analysis 0 [get_ports scan_mode]
-  if {![info exists ::flow_scan_free]} {
-    set_case_analysis 0 [get_ports scan_en]
-    set scan_inputs [get_ports {scan_in[*]}]
-  }
+  set_case_analysis 0 [get_ports scan_en]
+  set scan_inputs [get_ports {scan_in[*]}]
 } else {
   # Shift mode holds only the test mode. The scan enable stays a timed input,
   # because held at 1 it would stop every clock gate in OpenSTA and leave
@@ -135,7 +131,7 @@ set core_scan_in  [get_ports [lmap chain $core_chains {string cat scan_in\[$chai
 set core_scan_out [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
 set map_scan_in   [get_ports {scan_in[32]}]
 set map_scan_out  [get_ports {scan_out[32]}]
-if {$top_mode eq "shift" || [info exists ::flow_scan_free]} {
+if {$top_mode eq "shift"} {
   lappend core_scan_in {*}[get_ports scan_en]
 }
 set_input_delay  {*}$core_outside -max $scan_budget $core_scan_in
@@ -146,16 +142,8 @@ set_input_delay  {*}$map_outside  -max $scan_budget $map_scan_in
 set_input_delay  {*}$map_outside  -min 0            $map_scan_in
 set_output_delay {*}$map_outside  -max $scan_budget $map_scan_out
 set_output_delay {*}$map_outside  -min 0            $map_scan_out
-if {$top_mode eq "shift" || [info exists ::flow_scan_free]} {
+if {$top_mode eq "shift"} {
   # The scan enable reaches registers of both clocks
   set_input_delay {*}$map_outside -max $scan_budget -add_delay [get_ports scan_en]
   set_input_delay {*}$map_outside -min 0            -add_delay [get_ports scan_en]
-}
-
-# The layout flow times the scan enable at the functional periods, where it
-# never switches, so it gets the whole period there. The shift mode keeps
-# its budget.
-if {[info exists ::flow_scan_free]} {
-  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
-  set_input_delay {*}$map_outside  -max 0 -add_delay [get_ports scan_en]
 }

@@ -247,7 +247,10 @@ if {[info exists ::env(STOP_AFTER_TREE)]} {
 # Repair
 # ---------------------------------------------------------------------------
 
+# The chains were stitched after placement repair, so their long nets are
+# buffered here first
 estimate_parasitics -placement
+repair_design
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup

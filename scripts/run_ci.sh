@@ -49,8 +49,8 @@ step bounds          make -f tests/bounds/Makefile
 step bounds_selftest make -f tests/bounds/Makefile selftest
 
 # sign-off subsets
-step signoff_tile_bench signoff_step build/ci/signoff_tile.txt signoff/solver_tile.toml --only lock,design,bench --out build/signoff-ci/solver_tile
-step signoff_top_bench  signoff_step build/ci/signoff_top.txt  signoff/solver_top.toml  --only lock,design,bench --out build/signoff-ci/solver_top
+step signoff_tile_bench signoff_step build/ci/signoff_tile.txt signoff/solver_tile.toml --only lock,design,bench,coverage --out build/signoff-ci/solver_tile
+step signoff_top_bench  signoff_step build/ci/signoff_top.txt  signoff/solver_top.toml  --only lock,design,bench,coverage --out build/signoff-ci/solver_top
 
 # flow through global placement, early sign-off, floorplan check
 step flow make ci-flow THREADS=8
