@@ -153,6 +153,9 @@ module solver_top_tb;
   int          armed_solve;
   logic        increment_armed;
   logic        solved_armed;
+  logic        output_armed;
+  longint      armed_solve_ps;
+  longint      first_output_ps;
   longint      solve_ps      [8];
   longint      increment_ps  [8];
   logic        solve_seen    [8];
@@ -169,6 +172,8 @@ module solver_top_tb;
   int          nan_decisions;
   int          no_cost_decisions;
   int          most_dropped;
+  int          most_step;
+  int          late_nan_solves;
 
   // ---------------------------------------------------------------------------
   // Utilities
@@ -521,10 +526,17 @@ module solver_top_tb;
     logic [31:0] word;
 
     word = beat[127:96];
+    if (int'(beat[31:16]) > most_step)
+      most_step = int'(beat[31:16]);
+    if (output_armed && (map_kind(beat) == MAP_INCREMENT || map_kind(beat) == MAP_SOLVED)) begin
+      first_output_ps = now_ps();
+      output_armed = 0;
+    end
     case (map_kind(beat))
       MAP_INCREMENT: begin
         if (map_first(beat) && increment_armed) begin
-          increment_ps[armed_solve] = now_ps();
+          if (armed_solve < 8)
+            increment_ps[armed_solve] = now_ps();
           increment_armed = 0;
         end
       end
@@ -534,12 +546,17 @@ module solver_top_tb;
           cause_count[word[11:8]]++;
           if (int'(word[24:16]) > most_fixed_poses)
             most_fixed_poses = int'(word[24:16]);
+          if (word[11:8] == 4'd4 && word[7:0] != 0)
+            late_nan_solves++;
         end else if (solved_armed) begin
-          solve_seen[armed_solve]     = 1;
-          solve_status[armed_solve]   = last_status;
-          pcg_cycles[armed_solve]     = beat[63:32];
-          product_cycles[armed_solve] = beat[95:64];
-          lanes[armed_solve]          = beat[127:96];
+          check_counters(beat);
+          if (armed_solve < 8) begin
+            solve_seen[armed_solve]     = 1;
+            solve_status[armed_solve]   = last_status;
+            pcg_cycles[armed_solve]     = beat[63:32];
+            product_cycles[armed_solve] = beat[95:64];
+            lanes[armed_solve]          = beat[127:96];
+          end
           solved_armed = 0;
         end
       end
@@ -557,6 +574,24 @@ module solver_top_tb;
       end
       default: ;
     endcase
+  endtask
+
+  // The PCG cycles end at the last reduction, before the first INCREMENT or
+  // SOLVED beat is written, so they never exceed the clk_core cycles from
+  // the SOLVE transfer to that beat on map_. A solve that ends on a zero
+  // residual at the start launches no product, so both counters stay at 0.
+  task automatic check_counters(logic [127:0] beat);
+    longint measured;
+
+    measured = (first_output_ps - armed_solve_ps) / core_period_ps;
+    if (longint'(beat[63:32]) > measured) begin
+      fail($sformatf("SOLVED of step %0d reports %0d PCG cycles, more than the %0d clk_core cycles from the SOLVE to the first output beat of the solve",
+                     beat[31:16], beat[63:32], measured));
+      return;
+    end
+    if (last_status[11:8] == 4'd1 && last_status[7:0] == 8'd0 && beat[95:32] != '0)
+      fail($sformatf("SOLVED of step %0d ends on a zero residual at the start, but reports %0d PCG cycles and %0d last product cycles",
+                     beat[31:16], beat[63:32], beat[95:64]));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -638,11 +673,14 @@ module solver_top_tb;
       lin_packet_left = lin_packet_beats(beat) - 1;
       if (beat[3:0] == LIN_CONFIG && beat[31:24] == REG_ITER_LIMIT)
         iter_limit = (beat[39:32] == 0) ? 1 : int'(beat[39:32]);
-      if (beat[3:0] == LIN_SOLVE && solve_count < 8) begin
+      if (beat[3:0] == LIN_SOLVE) begin
         armed_solve = solve_count;
-        solve_ps[solve_count] = now_ps();
+        armed_solve_ps = now_ps();
+        if (solve_count < 8)
+          solve_ps[solve_count] = armed_solve_ps;
         increment_armed = 1;
         solved_armed = 1;
+        output_armed = 1;
         solve_count++;
       end
     end else begin
@@ -1050,9 +1088,9 @@ module solver_top_tb;
         if (cause_count[1] == 0 || no_cost_decisions == 0)
           fail("zero_gradient: no solve ended on a zero residual with a decision without cost");
       "nan_drops":
-        if (cause_count[4] == 0 || nan_decisions == 0 || most_dropped == 0)
-          fail($sformatf("nan_drops: NaN solves %0d, NaN decisions %0d, most dropped packets %0d, each must be above 0",
-                         cause_count[4], nan_decisions, most_dropped));
+        if (cause_count[4] == 0 || nan_decisions == 0 || most_dropped <= 512 || late_nan_solves == 0 || most_step < 32)
+          fail($sformatf("nan_drops: NaN solves %0d (%0d after an iteration), NaN decisions %0d, most dropped packets %0d, highest step %0d; above 0, 0, 0, 512 and 31 needed",
+                         cause_count[4], late_nan_solves, nan_decisions, most_dropped, most_step));
       "curvature":
         if (cause_count[3] == 0)
           fail("curvature: no solve ended on curvature");
@@ -1150,6 +1188,9 @@ module solver_top_tb;
     armed_solve = 0;
     increment_armed = 0;
     solved_armed = 0;
+    output_armed = 0;
+    armed_solve_ps = 0;
+    first_output_ps = 0;
     last_status = '0;
     for (int i = 0; i < 8; i++) begin
       solve_ps[i] = 0;
@@ -1168,6 +1209,8 @@ module solver_top_tb;
     nan_decisions = 0;
     no_cost_decisions = 0;
     most_dropped = 0;
+    most_step = 0;
+    late_nan_solves = 0;
     restart_sender();
 
     // ports at rest, resets released until the clocks run
