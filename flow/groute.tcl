@@ -31,7 +31,10 @@ global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
+# A first pass may leave setup to the routed database
+if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
+}
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement

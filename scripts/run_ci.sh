@@ -52,8 +52,30 @@ step bounds_selftest make -f tests/bounds/Makefile selftest
 step signoff_tile_bench signoff_step build/ci/signoff_tile.txt signoff/solver_tile.toml --only lock,design,bench,coverage --out build/signoff-ci/solver_tile
 step signoff_top_bench  signoff_step build/ci/signoff_top.txt  signoff/solver_top.toml  --only lock,design,bench,coverage --out build/signoff-ci/solver_top
 
+# Mutants of both levels run beside the flow, since each takes minutes of
+# simulation on its own cores
+mutants() {
+    signoff_step "build/ci/mutants_$1.txt" "signoff/$1.toml" --only mutants --out "build/signoff-ci/mutants_$1"
+}
+( step mutants_tile mutants solver_tile > build/ci/mutants_tile.result 2>&1 ) &
+tile_mutants=$!
+( step mutants_top mutants solver_top > build/ci/mutants_top.result 2>&1 ) &
+top_mutants=$!
+
 # flow through global placement, early sign-off, floorplan check
 step flow make ci-flow THREADS=8
+
+# results of the background steps
+for level in tile top; do
+    if [ "$level" = tile ]; then wait $tile_mutants; else wait $top_mutants; fi
+    cat "build/ci/mutants_$level.result"
+    if grep -q "^PASS  mutants_$level" "build/ci/mutants_$level.result"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("mutants_$level")
+    fi
+done
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
