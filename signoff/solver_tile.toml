@@ -5,10 +5,14 @@
 include = "signoff/solver_tile.limits.toml"
 design  = "designs/solver_tile.json"
 
+# A layout run of its own can be judged with -D layout=FOLDER
+[vars]
+layout = "build/solver_tile"
+
 [files]
 synth = "build/solver_tile/synth.v"
-odb   = "build/solver_tile/final.odb"
-gds   = "build/solver_tile/final.gds"
+odb   = "$layout/final.odb"
+gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

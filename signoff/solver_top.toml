@@ -5,10 +5,14 @@
 include = "signoff/solver_top.limits.toml"
 design  = "design.json"
 
+# A layout run of its own can be judged with -D layout=FOLDER
+[vars]
+layout = "build/solver_top"
+
 [files]
 synth = "build/solver_top/synth.v"
-odb   = "build/solver_top/final.odb"
-gds   = "build/solver_top/final.gds"
+odb   = "$layout/final.odb"
+gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
