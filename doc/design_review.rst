@@ -196,15 +196,20 @@ whose run has not been made is open.
      - bench runs ``random`` and ``backpressure``
      - pass
    * - R4, R6
-     - tile placement on 161 x 157 um
-     - 57.4% placed; routed utilization not measured (open)
+     - own utilization check on the tile after the clock tree; tile global
+       route
+     - 67.3% with scan flops, clock tree and 2,635 hold buffers (at least
+       56% holds); global route reached no overflow after 44 extra
+       iterations, M2 and M3 at 68% and 69%; detailed route and routed
+       utilization not finished (open)
    * - R5, R8
-     - floorplan check of the tile; top placement
-     - tile passes; top placed at 676 x 338 um with a 7.97 um spine, its
-       floorplan check and global route not run (open)
+     - floorplan check of the tile; own channel and outline check on the
+       placed top; top global route
+     - tile passes; top widest channel 8.00 um and outline 2.00:1 pass; top
+       global route started, not finished (open)
    * - R7
      - bench run ``workload``
-     - 3,165 cycles against 3,360
+     - 3,165 cycles an iteration against 3,360, block_cycles 17 (pass)
    * - R9, R18
      - bench runs ``partial`` and ``zero_gradient``
      - pass; gate simulation not run (open)
@@ -215,7 +220,8 @@ whose run has not been made is open.
      - bench runs ``reset_core`` and ``reset_min``
      - pass
    * - R12, R13
-     - ``signoff run --early`` at both levels
+     - ``signoff run --early`` at both levels; sign-off timing in ``shift``
+       and ``constrained`` and ``crossings`` on routed layouts not run
      - constraints pass; full timing not run (open)
    * - R14, R15
      - bench runs ``nan_drops``, ``curvature`` and ``workload``

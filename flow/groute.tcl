@@ -24,21 +24,29 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3-[lindex [split $::env(SIGNAL_LAYERS) -] 1] 0.25
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 
+# Global route took over half an hour on the tile, so repair can restart
+# from here
+save_stage routed_globally
+
 # ---------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ---------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-unset_dont_use [get_lib_cells */HB*xp67*]
-repair_design
-# A first pass may leave setup to the routed database
-if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
+# Timing repair on these parasitics stalled in its first iteration on the
+# tile, so a first pass may route without it
+if {![info exists ::env(SKIP_GROUTE_REPAIR)]} {
+  estimate_parasitics -global_routing
+  unset_dont_use [get_lib_cells */HB*xp67*]
+  repair_design
+  # A first pass may leave setup to the routed database
+  if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
+  }
+  repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 30
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
 }
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 30
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

@@ -93,7 +93,8 @@ No routed database, no sign-off netlist or SPEF and no sign-off IR output
 existed when the checks were run. The layout checks therefore ran on the
 placed databases of both levels and on the tile's database after clock tree
 synthesis (``cts.odb``), and flat timing on the placed netlists with
-``PLACEMENT_ONLY=1``. The results are listed in the following table.
+``PLACEMENT_ONLY=1``. The results of the RTL of commit ``ddb6435`` are
+listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +210,17 @@ the following table.
      - fails before the damage, as no IR output exists to copy. On made-up
        files of both levels the copy gave ``FAIL ir/VDD`` 3.59% and
        ``FAIL ir/VSS`` no file
+
+The tile of commit ``8aa8018`` (p formed ahead) was checked again after
+its clock tree with ``make check-layout-tile
+TILE_LAYOUT=build/solver_tile/cts.odb``. It printed::
+
+    PASS  padding        0 of 21692 cells of 273 padded masters closer than one site (0.054 um) to a neighbour, limit 0
+    FAIL  skew           clk_core 68.9 ps over 10047 flop clock pins (slow corner, placement estimate), limit 80 ps, database not routed
+    PASS  utilization    67.3% (10850 um2 of cells over 16123 um2 of core less macros, not routed), limit at least 56%
+    PASS  slvt           11.6% (9167 SLVT, 33188 LVT, 36474 RVT logic cells, taps and fill excluded), limit 32%
+
+The clock-layer and reserved-track items failed as unrouted.
 
 4 Not Yet Checked
 =================
