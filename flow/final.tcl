@@ -40,6 +40,6 @@ puts "failing setup endpoints: [sta::endpoint_violation_count max]"
 puts "failing hold endpoints: [sta::endpoint_violation_count min]"
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/final_setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $reports/final_hold.txt
-report_clock_skew -setup -digits 1
+catch {report_clock_skew -setup -digits 1}
 report_design_area
 

@@ -66,4 +66,4 @@ puts "failing hold endpoints: [sta::endpoint_violation_count min]"
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/groute_setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $reports/groute_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.txt
-report_clock_skew -setup -digits 1
+catch {report_clock_skew -setup -digits 1}

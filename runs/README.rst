@@ -107,3 +107,33 @@ below, oldest first.
      - not run
      - not recorded
      - ``6e0998b``, tile of the same commit
+   * - ``solver_tile_route.rst`` (clock tree)
+     - tile
+     - clock tree, setup and hold repair
+     - +8.0
+     - 0
+     - +1.8 ps, 2,635 hold buffers
+     - not routed
+     - not run
+     - 10,850 without macros
+     - ``8aa8018``
+   * - ``solver_tile_route.rst`` (global route)
+     - tile
+     - global route, hold repair only
+     - -849
+     - -94.0
+     - -110 ps, 50 endpoints
+     - 0
+     - not run
+     - not recorded
+     - ``8aa8018``
+   * - ``solver_top_route.rst``
+     - top
+     - clock tree, balanced with the tiles
+     - -473 before repair
+     - -46.3
+     - not measured
+     - not routed
+     - not run
+     - not recorded
+     - ``262158c``, tile abstract of ``ddb6435``

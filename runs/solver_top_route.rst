@@ -1,0 +1,60 @@
+.. ---------------------------------------------------------------------------
+.. solver_top_route.rst  Top clock tree, first pass
+.. ---------------------------------------------------------------------------
+
+=================================
+Run: Top Clock Tree, First Pass
+=================================
+
+1 Result
+========
+
+The top of commit ``262158c`` was placed again on the tile abstract written
+from the clock-tree database of the tile of commit ``ddb6435``
+(``ABSTRACT_SOURCE=cts``), and its stages were run by hand with the
+Makefile's settings: ``floorplan_top.tcl``, ``scan.tcl``,
+``place_global.tcl``, ``place_detail.tcl``, ``scan_stitch.tcl`` (33 chains,
+5,381 scan flops) and ``cts.tcl``. The clock tree was built and balanced
+against the tiles, but timing repair after the tree did not finish its first
+iteration in 25 minutes, so global route started from the saved tree
+(``tree.odb``) and was stopped unfinished when the session's time ran short.
+The top is neither routed nor streamed.
+
+2 Balance Against the Tiles
+===========================
+
+The tiles' clock pins are held off the tree, fed by a root buffer and one
+leaf buffer beside each tile, and the earlier side gets a buffer a round at
+its root. The tile abstract gave a mean latency of 167.8 ps inside the tile
+at SS. The rounds printed::
+
+    balance round 0: top registers 796.3 ps, block registers 550.9 ps
+    balance round 5: top registers 792.8 ps, block registers 693.7 ps
+    balance round 9: top registers 793.0 ps, block registers 797.4 ps
+
+The tiles' registers and the top's thus meet within 5 ps on average, but
+the top's own tree is about 800 ps deep. The tree builder put the 44 clock
+gates on a tree of their own and then added 81 delay buffers (CTS-0037) at
+the root of the register tree to match it, and the long, thin channels add
+some 14 levels. ``report_clock_skew`` read 368.8 ps between a register of
+``u_bcast_launch`` (853.1 ps) and its clock gate (492.6 ps).
+
+3 Diagnosis
+===========
+
+With the scan enable timed in the flow, scan inputs and the enable were
+repaired as functional paths into both clocks (-2,174 ps at
+``u_map_transmit.data_register[51]``), so the top now keeps the functional
+SDC as signed off. The remaining failures after the tree (-1,433 ps) were
+scan inputs whose nets were stitched after placement repair and left
+unbuffered (a slew of 4,391 ps at ``u_output_packer.wr_data[29]/SI``).
+``cts.tcl`` now runs ``repair_design`` after the tree, which brought the
+worst slack to -473 ps at ``u_scalar_unit.u_fma_lane``, where repair then
+stalled.
+
+4 Open
+======
+
+The depth of the top's tree, the clock gates' own tree, timing repair,
+routing, GDS and every sign-off check of the top are open. The abstract it
+used comes from an older tile, before the RTL freeze.
