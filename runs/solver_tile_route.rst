@@ -109,6 +109,12 @@ than their placement suggests. Either the lane's cells are spread apart
 around the SRAMs or the router detours around the most crowded M2 and M3
 regions. The reports read so far do not tell the two apart.
 
+The picture runs/solver_tile_place.png now shows this tile after its clock
+tree (cell density in 2 um bins, darker is denser). The centre and the strip
+below the SRAMs are dense throughout, and the narrow channels between the
+SRAM columns on both sides hold cells as well, which the router must reach
+through the SRAMs' M4 pin edges.
+
 5 Open
 ======
 
