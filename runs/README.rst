@@ -137,3 +137,13 @@ below, oldest first.
      - not run
      - not recorded
      - ``262158c``, tile abstract of ``ddb6435``
+   * - ``solver_tile_route.rst`` (detailed route)
+     - tile
+     - detailed route, second iteration, stopped
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 36,034 after the first iteration
+     - not recorded
+     - ``8aa8018``

@@ -45,7 +45,7 @@ following table.
      - not finished
      - not finished
      -
-     - about 21,000 violations after the first iteration
+     - 36,034 violations after the first iteration
 
 Utilization is cell area over the core less the SRAM footprints, fill
 excluded (10,850 um2 of cells and 9,129 um2 of SRAMs in a 161.0 x 156.9 um
@@ -118,10 +118,17 @@ through the SRAMs' M4 pin edges.
 5 Open
 ======
 
-Detailed route was started on this database with 12 threads. Its first
-iteration ended with about 21,000 violations, and it had not converged when
-the session's time ran out, so no routed database, GDS or sign-off run of
-the tile exists yet. The next steps are a congestion map and the placement
+Detailed route was started on this database with 12 threads. The router
+printed::
+
+    Completing 100% with 26411 violations.
+    [INFO DRT-0199]   Number of violations = 36034.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    Completing 40% with 27759 violations.
+
+Each iteration took about 20 minutes, so the route could not converge in
+the session, and no routed database, GDS or sign-off run of the tile exists
+yet. The next steps are a congestion map and the placement
 of lane 1 and ``addend_product``, a fence or region for each lane if the
 cells are spread, setup repair from the saved global route on placement
 parasitics, the clock gates' skew and the SRAM hold at the write-data pins.
