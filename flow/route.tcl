@@ -9,11 +9,8 @@ set_propagated_clock [all_clocks]
 set reports $out_dir/reports
 file mkdir $reports
 
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route \
-  -bottom_routing_layer $bottom \
-  -top_routing_layer $top \
   -output_drc $reports/route_drc.rpt \
   -output_maze $reports/route_maze.log \
   -verbose 1
