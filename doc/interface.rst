@@ -272,6 +272,8 @@ The header fields are listed in the following table.
      - packet type
    * - 4
      - first beat of its packet
+   * - 7:5
+     - reserved, 0
    * - 15:8
      - pose j (``INCREMENT``), else 0
    * - 31:16

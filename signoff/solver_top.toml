@@ -66,6 +66,17 @@ gds  = "build/solver_tile/final.gds"
 lib  = { slow = "build/solver_tile/abstract/solver_tile_slow.lib", typical = "build/solver_tile/abstract/solver_tile_typical.lib", fast = "build/solver_tile/abstract/solver_tile_fast.lib" }
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+# Output types are 1 to 3, so bits 3:2 of the header's type field stay 0,
+# as do its reserved bits 7:5
+[[allow]]
+what   = "constant_output"
+names  = ["map_data[2]", "map_data[3]", "map_data[5]", "map_data[6]", "map_data[7]"]
+reason = "header bits 3:2 (packet types 1 to 3) and reserved bits 7:5 of every map beat are 0 by the output format"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
