@@ -79,8 +79,8 @@ endef
 # Tile
 # ---------------------------------------------------------------------------
 
-TILE_OUTLINE  ?= 161.0 157.0
-TILE_SETTINGS := PERIOD_PS=$(PERIOD_PS) TILE_OUTLINE="$(TILE_OUTLINE)" SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M5-M6 PLACE_DENSITY=0.72
+TILE_OUTLINE  ?= 165.0 161.0
+TILE_SETTINGS := PERIOD_PS=$(PERIOD_PS) TILE_OUTLINE="$(TILE_OUTLINE)" SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M5-M6 PLACE_DENSITY=0.66
 TILE_ENV      := DESIGN=solver_tile OUT_DIR=$(TILE) BUILD_DIR=$(BUILD) $(TILE_SETTINGS) \
                  SDC_FILES=constraints/solver_tile_func.sdc
 
@@ -182,7 +182,7 @@ abstract-tile:  $(ABSTRACT)/solver_tile.lef
 # Top
 # ---------------------------------------------------------------------------
 
-TOP_SETTINGS := PERIOD_PS=$(PERIOD_PS) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 PLACE_DENSITY=0.70
+TOP_SETTINGS := PERIOD_PS=$(PERIOD_PS) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 PLACE_DENSITY=0.70 PLACE_ROUTABILITY=0 DPL_MAX_DISPLACEMENT="1500 700"
 TOP_VIEWS    := BLOCK_LEFS=$(ABSTRACT)/solver_tile.lef BLOCK_LIB_SLOW=$(ABSTRACT)/solver_tile_slow.lib \
                 BLOCK_LIB_FAST=$(ABSTRACT)/solver_tile_fast.lib BLOCK_LATENCY=$(ABSTRACT)/clock_latency_slow.txt
 TOP_ENV      := DESIGN=solver_top OUT_DIR=$(TOP) BUILD_DIR=$(BUILD) $(TOP_SETTINGS) $(TOP_VIEWS) \
@@ -316,13 +316,13 @@ scan-sim-selftest: $(TILE)/stitched.odb
 	@mkdir -p $(SCAN)/shift_selftest
 	@if $(PYTHON) scripts/scan_shift_sim.py --level solver_tile --netlist $(TILE)/stitched.v \
 	    --chains $(TILE)/scan_chains.txt --work $(SCAN)/shift_selftest --break-chain 1 \
-	    > $(SCAN)/shift_selftest/sim.log 2>&1; then \
+	    > $(SCAN)/shift_selftest/selftest.log 2>&1; then \
 	  echo "scan_shift_sim passed a broken chain"; exit 1; \
-	elif grep -q "^FAIL chain 1:" $(SCAN)/shift_selftest/sim.log; then \
-	  grep -m 1 "^FAIL chain 1:" $(SCAN)/shift_selftest/sim.log; \
+	elif grep -q "^FAIL chain 1:" $(SCAN)/shift_selftest/selftest.log; then \
+	  grep -m 1 "^FAIL chain 1:" $(SCAN)/shift_selftest/selftest.log; \
 	  echo "scan_shift_sim failed the broken chain, as it must"; \
 	else \
-	  tail -5 $(SCAN)/shift_selftest/sim.log; echo "scan_shift_sim failed for another reason"; exit 1; \
+	  tail -5 $(SCAN)/shift_selftest/selftest.log; echo "scan_shift_sim failed for another reason"; exit 1; \
 	fi
 
 # Every control output must be known a bounded time after reset

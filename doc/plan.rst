@@ -329,10 +329,12 @@ span of that edge.
 
 The first cut of 132 x 128 um leaves 7,767 um2 for cells, but the
 synthesized tile holds about 10,000 um2 of cells once its flops are scan
-flops (Run: First Synthesis). The outline is therefore 161 x 157 um. The
-macro columns stand against the north edge, and the 31 um band below them
-along the spine edge holds the port units. The outline is set again at RTL
-freeze from the placed scan netlist.
+flops (Run: First Synthesis). The outline was therefore 161 x 157 um, at
+which the tile after its clock tree stood at 67.3% and its global route
+needed 44 extra iterations. At RTL freeze it is 165 x 161 um, about 63%
+after the clock tree and hold repair (Run: Tile Clock Tree and Routing). The
+macro columns stand against the north edge, and the 35 um band below them
+along the spine edge holds the port units.
 
 Utilization is standard-cell area (taps, buffers and clock tree included,
 fill excluded) over the core area less the macro footprints, measured on the
@@ -349,8 +351,8 @@ faces the spine with its pins. Every channel, the spine included, is at most
 W = 4w + 3c + 2e wide and H = 2h + s + 2n high. With tile gaps c = 6 um,
 west and east strips e = 7 um, a spine s = 8 um and north and south strips
 n = 8 um, W = 4w + 32 and H = 2h + 24, so W = 2H requires w = h + 4. The
-first-cut tile would give 560 x 280 um. The 161 x 157 um tile gives
-676 x 338 um, exactly 2:1. The 2:1 ratio holds with 8 um channels only while
+first-cut tile would give 560 x 280 um. The 165 x 161 um tile gives
+692 x 346 um, exactly 2:1. The 2:1 ratio holds with 8 um channels only while
 the tile lies between square and about 12 um wider than tall.
 
 The top's cells go in the channels: ``packet_decoder`` and ``contrib_router``

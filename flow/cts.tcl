@@ -260,7 +260,9 @@ report_clock_skew -hold
 # the few picoseconds that flat timing reads worse than the tile alone. The
 # delay cells, barred with the other xp sizes, serve hold repair.
 unset_dont_use [get_lib_cells */HB*xp67*]
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 100
+if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 100
+}
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

@@ -37,9 +37,13 @@ if {$wide_height + $pose_height > $tile_height} {
   error "tile outline $tile_height um is lower than a macro column"
 }
 
+# The rows start one row above the die edge. A ground rail on the edge
+# itself loses its vias to pdngen, which removes every via that leaves the
+# die, and the bottom row's cells are then cut off from the grid.
+set row_height 0.27
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $tile_width $tile_height] \
-  -core_area [list 0 0 $tile_width $tile_height]
+  -core_area [list 0 $row_height $tile_width $tile_height]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Rows end a fraction of a site or row short of the die, and macros stay

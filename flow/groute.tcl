@@ -22,7 +22,10 @@ file mkdir $reports
 # M2 carries most pin access, so it keeps more room than the upper layers
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3-[lindex [split $::env(SIGNAL_LAYERS) -] 1] 0.25
-global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+# The worst tenth of the nets by slack are routed first, so that congestion
+# detours fall on nets with room to spare
+global_route -allow_congestion -critical_nets_percentage 10 \
+  -congestion_report_file $reports/congestion.rpt -verbose
 
 # Global route took over half an hour on the tile, so repair can restart
 # from here

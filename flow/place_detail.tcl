@@ -19,7 +19,15 @@ estimate_parasitics -placement
 # resets, where the slew repair alone strings buffers in a chain
 set_max_fanout 32 [current_design]
 repair_design
-detailed_placement
+
+# At the top, repair puts long-wire buffers along nets that cross the tiles,
+# hundreds of rows from the nearest channel, so a level can widen the
+# legalizer's search (DPL_MAX_DISPLACEMENT, in sites and rows)
+set legalize_args {}
+if {[info exists ::env(DPL_MAX_DISPLACEMENT)]} {
+  set legalize_args [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
+}
+detailed_placement {*}$legalize_args
 estimate_parasitics -placement
 
 # Worst endpoints
@@ -36,7 +44,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set tns_percent [expr {min(100, max(1, 40000 / $failing))}]
   repair_timing -setup -setup_margin 15 -repair_tns $tns_percent -max_passes 100
 }
-detailed_placement
+detailed_placement {*}$legalize_args
 optimize_mirroring
 global_connect
 check_placement -verbose

@@ -18,8 +18,15 @@ puts "padded masters: [apply_padding]"
 
 # Routability-driven only. The timing-driven passes repair the whole netlist
 # at each overflow checkpoint, which ran past 15 minutes at 78,000 cells;
-# repair runs once after placement instead.
-global_placement -routability_driven -density $::env(PLACE_DENSITY)
+# repair runs once after placement instead. At the top, whose cells stand in
+# channels between hardened tiles, the routability passes inflated the cells
+# without end and the placer diverged (GPL-0305), so a level can turn them
+# off with PLACE_ROUTABILITY=0.
+set placement_mode {-routability_driven}
+if {[info exists ::env(PLACE_ROUTABILITY)] && !$::env(PLACE_ROUTABILITY)} {
+  set placement_mode {}
+}
+global_placement {*}$placement_mode -density $::env(PLACE_DENSITY)
 
 # Global placement leaves cells over the macro keep-outs, which the
 # floorplan check judges on this checkpoint, so it is legalized here too

@@ -10,8 +10,17 @@ set reports $out_dir/reports
 file mkdir $reports
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# A route that does not converge can be ended after a given number of
+# iterations (DROUTE_END_ITER); its remaining violations stay in the report
+set end_iter {}
+if {[info exists ::env(DROUTE_END_ITER)]} {
+  set end_iter [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
 detailed_route \
   -output_drc $reports/route_drc.rpt \
   -output_maze $reports/route_maze.log \
+  -drc_report_iter_step 1 \
+  {*}$end_iter \
   -verbose 1
 save_stage route
