@@ -196,23 +196,25 @@ whose run has not been made is open.
      - bench runs ``random`` and ``backpressure``
      - pass
    * - R4, R6
-     - own utilization check on the tile after the clock tree; tile global
-       route
-     - 67.3% with scan flops, clock tree and 2,635 hold buffers (at least
-       56% holds); global route reached no overflow after 44 extra
-       iterations, M2 and M3 at 68% and 69%; detailed route and routed
-       utilization not finished (open)
+     - own utilization check on the routed tile; tile global and detailed
+       route (Run: Tile to GDS and First Sign-off)
+     - 63.2% routed at 165 x 161 um (at least 56% holds); global route
+       reached no overflow after 29 extra iterations, detailed route ended
+       with 4 markers (pass, markers open)
    * - R5, R8
      - floorplan check of the tile; own channel and outline check on the
-       placed top; top global route
-     - tile passes; top widest channel 8.00 um and outline 2.00:1 pass; top
-       global route started, not finished (open)
+       placed top of the earlier die; top global route
+     - tile passes (425 pins within 38.3 to 126.6 um); the 692 x 346 um
+       die is 2:1 by construction but not measured; top global route did
+       not clear its overflow (open)
    * - R7
      - bench run ``workload``
      - 3,165 cycles an iteration against 3,360, block_cycles 17 (pass)
    * - R9, R18
-     - bench runs ``partial`` and ``zero_gradient``
-     - pass; gate simulation not run (open)
+     - bench runs ``partial`` and ``zero_gradient``; sign-off gate
+       simulation of the tile
+     - pass; gate simulation 24 of 24 at the tile from three random starts
+       and all ones; top not run
    * - R10, R16
      - bench runs ``reset_core``, ``reset_map``, ``reset_min``; crossing test
      - pass
@@ -220,9 +222,10 @@ whose run has not been made is open.
      - bench runs ``reset_core`` and ``reset_min``
      - pass
    * - R12, R13
-     - ``signoff run --early`` at both levels; sign-off timing in ``shift``
-       and ``constrained`` and ``crossings`` on routed layouts not run
-     - constraints pass; full timing not run (open)
+     - sign-off of the routed tile in ``func`` and ``shift``;
+       ``constrained`` and ``crossings`` at the top not run
+     - tile shift setup +4.0 ns and hold +2.7 ps at worst, constrained and
+       crossings pass; top open
    * - R14, R15
      - bench runs ``nan_drops``, ``curvature`` and ``workload``
      - pass

@@ -12,6 +12,13 @@ set clock_layers [split $::env(CLOCK_LAYERS) -]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 apply_padding
 
+# A level whose repair puts buffers far from any row can widen the
+# legalizer's search (DPL_MAX_DISPLACEMENT, as in placement)
+set legalize_args {}
+if {[info exists ::env(DPL_MAX_DISPLACEMENT)]} {
+  set legalize_args [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
+}
+
 # ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------
@@ -196,7 +203,7 @@ if {[llength $block_clocks]} {
       add_buffer BUFx8_ASAP7_75t_L $x $y $spine $leaf_net
       $iterm connect $leaf_net
     }
-    detailed_placement
+    detailed_placement {*}$legalize_args
     estimate_parasitics -placement
 
     set registers {}
@@ -224,7 +231,7 @@ if {[llength $block_clocks]} {
         set root_input [$root findITerm A]
         insert_delay [$root_input getNet] [list $root_input]
       }
-      detailed_placement
+      detailed_placement {*}$legalize_args
       estimate_parasitics -placement
     }
   }
@@ -251,7 +258,7 @@ if {[info exists ::env(STOP_AFTER_TREE)]} {
 # buffered here first
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement {*}$legalize_args
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
@@ -264,7 +271,7 @@ if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 100
 }
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 30
-detailed_placement
+detailed_placement {*}$legalize_args
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -12,6 +12,13 @@ set clock_layers [split $::env(CLOCK_LAYERS) -]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 apply_clock_rules {*}$clock_layers
 apply_padding
+
+# A level whose repair puts buffers far from any row can widen the
+# legalizer's search (DPL_MAX_DISPLACEMENT, as in placement)
+set legalize_args {}
+if {[info exists ::env(DPL_MAX_DISPLACEMENT)]} {
+  set legalize_args [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
+}
 set reports $out_dir/reports
 file mkdir $reports
 
@@ -24,7 +31,14 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3-[lindex [split $::env(SIGNAL_LAYERS) -] 1] 0.25
 # The worst tenth of the nets by slack are routed first, so that congestion
 # detours fall on nets with room to spare
-global_route -allow_congestion -critical_nets_percentage 10 \
+# At the top, congestion iterations ran past an hour without clearing the
+# overflow, so a level can bound them (GROUTE_ITERATIONS) and leave the rest
+# to the detailed router
+set iteration_args {}
+if {[info exists ::env(GROUTE_ITERATIONS)]} {
+  set iteration_args [list -congestion_iterations $::env(GROUTE_ITERATIONS)]
+}
+global_route -allow_congestion -critical_nets_percentage 10 {*}$iteration_args \
   -congestion_report_file $reports/congestion.rpt -verbose
 
 # Global route took over half an hour on the tile, so repair can restart
@@ -47,7 +61,7 @@ if {![info exists ::env(SKIP_GROUTE_REPAIR)]} {
   }
   repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 30
   global_route -start_incremental
-  detailed_placement
+  detailed_placement {*}$legalize_args
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
 }
 check_placement -verbose

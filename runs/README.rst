@@ -147,3 +147,33 @@ below, oldest first.
      - 36,034 after the first iteration
      - not recorded
      - ``8aa8018``
+   * - ``solver_tile_gds.rst`` (global route)
+     - tile
+     - global route, hold repair only
+     - -353
+     - -50.3
+     - +4.6 ps
+     - 0
+     - not run
+     - 10,976 without macros
+     - ``8aa8018``, flow ``f933b4b``
+   * - ``solver_tile_gds.rst`` (sign-off)
+     - tile
+     - GDS, sign-off run
+     - -368 at SS (flow extraction -130)
+     - -50.7
+     - +2.7 ps
+     - 0
+     - 4 router markers, 30 deck markers
+     - 10,848 without macros
+     - ``8aa8018``, flow ``f933b4b``
+   * - ``solver_top_route.rst`` (second pass)
+     - top
+     - global route, stopped with overflow
+     - -294 after the tree
+     - -48.9
+     - +2.2 ps, 2,263 hold buffers
+     - not cleared
+     - not run
+     - not recorded
+     - ``8aa8018``, flow ``f933b4b``

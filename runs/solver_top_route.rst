@@ -58,3 +58,26 @@ stalled.
 The depth of the top's tree, the clock gates' own tree, timing repair,
 routing, GDS and every sign-off check of the top are open. The abstract it
 used comes from an older tile, before the RTL freeze.
+
+5 Second Pass
+=============
+
+The top was built again on the 165 x 161 um tile (die 692 x 346 um) with the
+flow of commit ``f933b4b``, on the tile abstract of the clock-tree database.
+Global placement with the routability passes inflated the channel cells by
+39% and stopped with ``GPL-0305`` (RePlAce diverged), so the top now places
+without them (``PLACE_ROUTABILITY=0``). Legalization then failed on six
+long-wire buffers over the tiles (``DPL-0036``), which a wider search
+(``DPL_MAX_DISPLACEMENT``) cured. The placed top read -168.7 ps. Setup
+repair after the tree stalled at its first row (-293.8 ps, 279 endpoints)
+for over ten minutes and was skipped (``SKIP_SETUP_REPAIR``). The tree then
+balanced the tiles' registers against the top's at 748.2 and 751.0 ps, hold
+repair added 2,263 buffers, and the stage ended at -293.8 ps setup and
++2.2 ps hold.
+
+Global route ran 50 extra iterations without clearing the overflow, took
+the non-default rules off the clock nets and started again. It was stopped
+after about 75 minutes, and a run bounded to five iterations a round
+(``GROUTE_ITERATIONS=5``) was still in its congestion rounds after 90
+minutes when the session's time ran out. The top has no routed database,
+GDS or sign-off run, and the cause of the congestion has not been read.
