@@ -28,7 +28,7 @@ TOP_SDC       := constraints/solver_top.sdc constraints/solver_top_func.sdc cons
 
 .PHONY: all synth-tile floorplan-tile scan-tile global-tile place-tile abstract-tile \
         synth-top floorplan-top place-top ci-flow ci-checks-tile check-floorplan \
-        check-floorplan-top check-floorplan-selftest images clean-tile clean-top FORCE
+        check-floorplan-top check-floorplan-selftest images images-routed clean-tile clean-top FORCE
 .PHONY: signoff
 .PHONY: cts-tile groute-tile route-tile final-tile cts-top groute-top route-top final-top
 .PHONY: stitch-tile stitch-top stitch-selftest scan-sim-tile scan-sim-top scan-sim-selftest \
@@ -182,7 +182,8 @@ abstract-tile:  $(ABSTRACT)/solver_tile.lef
 # Top
 # ---------------------------------------------------------------------------
 
-TOP_SETTINGS := PERIOD_PS=$(PERIOD_PS) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 PLACE_DENSITY=0.70 PLACE_ROUTABILITY=0 DPL_MAX_DISPLACEMENT="1500 700"
+TOP_SETTINGS := PERIOD_PS=$(PERIOD_PS) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 PLACE_DENSITY=0.40 PLACE_ROUTABILITY=0 DPL_MAX_DISPLACEMENT="1500 700" \
+                GROUTE_ADJUSTMENTS="M6-M7 0.0"
 TOP_VIEWS    := BLOCK_LEFS=$(ABSTRACT)/solver_tile.lef BLOCK_LIB_SLOW=$(ABSTRACT)/solver_tile_slow.lib \
                 BLOCK_LIB_FAST=$(ABSTRACT)/solver_tile_fast.lib BLOCK_LATENCY=$(ABSTRACT)/clock_latency_slow.txt
 TOP_ENV      := DESIGN=solver_top OUT_DIR=$(TOP) BUILD_DIR=$(BUILD) $(TOP_SETTINGS) $(TOP_VIEWS) \
@@ -409,6 +410,16 @@ images: $(TILE)/placed.odb
 	@if [ -f $(TOP)/placed.odb ]; then \
 	  OUT_DIR=$(TOP) ODB=$(TOP)/placed.odb PNG=runs/solver_top_place.png PYTHON_EXE=$(PYTHON) \
 	    $(OPENROAD) flow/image.tcl; \
+	fi
+
+# Routed pictures from the GDS of each level that has one
+LYP := $(PLATFORM_DIR)/KLayout/asap7.lyp
+images-routed:
+	@test -f $(TILE)/final.gds || { echo "FAIL  input          no file $(TILE)/final.gds"; exit 1; }
+	$(PYTHON_EXE) flow/gds_image.py --gds $(TILE)/final.gds --layers $(LYP) --png runs/solver_tile_route.png --width 1200
+	@if [ -f $(TOP)/final.gds ]; then \
+	  $(PYTHON_EXE) flow/gds_image.py --gds $(TOP)/final.gds --layers $(LYP) --png runs/solver_top_route.png \
+	    --width 1600 --show 40/0,50/0,60/0,70/0; \
 	fi
 
 clean-tile:

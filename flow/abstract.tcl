@@ -28,6 +28,13 @@ if {$corner ne "lef"} {
   if {$source in {route final}} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    # The timer reads the extraction in full only from the SPEF: straight
+    # after extract_parasitics it saw no wire resistance, and the routed
+    # tile's clock latency read 180 ps where sign-off reads 273 ps
+    write_spef $view/solver_tile_$corner.spef
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $view/solver_tile_$corner.spef] 1]
+    read_spef $view/solver_tile_$corner.spef
+    sta::set_path_divider /
   } else {
     estimate_parasitics -placement
   }
@@ -46,9 +53,6 @@ if {$corner ne "lef"} {
   puts $latency [format "sinks %d min %.1f mean %.1f max %.1f" [llength $arrivals] \
     [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
   close $latency
-  if {$corner eq "slow" && $source in {route final}} {
-    write_spef $view/solver_tile.spef
-  }
   exit
 }
 

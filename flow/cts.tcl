@@ -215,21 +215,34 @@ if {[llength $block_clocks]} {
     set block_pins [lmap iterm $pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 
     # The earlier of the two trees gets one more buffer at its root in each
-    # round, until the two meet
+    # round, until the two meet or the order flips. The block tree's entry
+    # on the clock net is followed, so that a buffer for the top's tree
+    # never lies in front of the block's as well (both had grown by the
+    # same step in every round).
+    set block_entry $root
+    set last_sign 0
     for {set round 0} {$round < 40} {incr round} {
       set top_arrival   [mean_arrival $registers]
       set block_arrival [expr {[mean_arrival $block_pins] + $block_latency}]
       puts [format "balance round %d: top registers %.1f ps, block registers %.1f ps" \
         $round $top_arrival $block_arrival]
-      if {abs($block_arrival - $top_arrival) < 12} break
-      if {$block_arrival > $top_arrival} {
+      set difference [expr {$block_arrival - $top_arrival}]
+      if {abs($difference) < 12} break
+      set sign [expr {$difference > 0 ? 1 : -1}]
+      if {$last_sign != 0 && $sign != $last_sign} {
+        puts "balance: order flipped, one buffer step from even"
+        break
+      }
+      set last_sign $sign
+      if {$sign > 0} {
         set loads [lmap iterm [$clock_net getITerms] {
-          expr {[$iterm getIoType] eq "INPUT" && [$iterm getInst] ne $root ? $iterm : [continue]}
+          expr {[$iterm getIoType] eq "INPUT" && [$iterm getInst] ne $block_entry ? $iterm : [continue]}
         }]
         insert_delay $clock_net $loads
       } else {
-        set root_input [$root findITerm A]
-        insert_delay [$root_input getNet] [list $root_input]
+        set entry_input [$block_entry findITerm A]
+        set buffer [insert_delay [$entry_input getNet] [list $entry_input]]
+        set block_entry $buffer
       }
       detailed_placement {*}$legalize_args
       estimate_parasitics -placement

@@ -35,6 +35,13 @@ write_verilog $out_dir/final.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The timer reads the extraction in full only from the SPEF: straight after
+# extract_parasitics it saw no wire resistance, and the tile's setup read
+# -130 ps where the same extraction read back gives sign-off's -368 ps
+write_spef $out_dir/final.spef
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $out_dir/final.spef] 1]
+read_spef $out_dir/final.spef
+sta::set_path_divider /
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -12,6 +12,16 @@ set clock_layers [split $::env(CLOCK_LAYERS) -]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 apply_clock_rules {*}$clock_layers
 apply_padding
+# A level may route its clock trunks without the spacing rule
+# (GROUTE_CLOCK_NDR=0): at the top the router took it off a few nets a round,
+# and each round ran its congestion iterations again. The trunk layers stay.
+if {[info exists ::env(GROUTE_CLOCK_NDR)] && !$::env(GROUTE_CLOCK_NDR)} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
 
 # A level whose repair puts buffers far from any row can widen the
 # legalizer's search (DPL_MAX_DISPLACEMENT, as in placement)
@@ -29,6 +39,15 @@ file mkdir $reports
 # M2 carries most pin access, so it keeps more room than the upper layers
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3-[lindex [split $::env(SIGNAL_LAYERS) -] 1] 0.25
+# A level can override layers (GROUTE_ADJUSTMENTS, pairs of layers and
+# value). At the top, the tiles leave one M6 track in five open, so a
+# routing cell over a tile holds one or two M6 tracks, and a 0.25 reduction
+# rounds them down to none.
+if {[info exists ::env(GROUTE_ADJUSTMENTS)]} {
+  foreach {layers value} $::env(GROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $value
+  }
+}
 # The worst tenth of the nets by slack are routed first, so that congestion
 # detours fall on nets with room to spare
 # At the top, congestion iterations ran past an hour without clearing the

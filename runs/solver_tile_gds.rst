@@ -95,13 +95,25 @@ following table.
    * - drc
      - fail, 30 markers of M7.W.2 at x 82.48 um (58 of 289 windows)
    * - rtl
-     - fail, 4,003 of 9,816 registers not matched, cause not read
+     - fail, 4,003 of 9,816 registers not matched in the first run, 3,834 of
+       9,648 in the second; 653 RTL and 324 netlist registers have no
+       partner, the likely cause, not proven
    * - record
-     - error, no row in runs/signoff.csv yet
+     - error in the first run; the second run wrote 16 figures to
+       runs/signoff.csv
 
 The sign-off setup slack is 238 ps worse than the flow's own extraction
-(-129.8 ps). The difference has not been read. Both reports end at the pose
-SRAM of the centre, whose timing view is typical only.
+(-129.8 ps); section 5 reads the difference. Both reports end at the pose
+SRAM of the centre, whose timing view is typical only, so the figure is an
+estimate.
+
+The same database was run through sign-off a second time with
+``signoff run signoff/solver_tile.toml --record -j 6`` (82 minutes) on the
+flow of this record's commit. Its verdict and figures equal the first
+run's, except the rtl counts in the table, and it wrote the tile's row of
+runs/signoff.csv (setup -0.36824 ns, hold +0.002719 ns, 58.933 mW, cell area
+10,848 um2). The routed picture is runs/solver_tile_route.png, drawn from the
+GDS by ``make images-routed`` (M2 to M7).
 
 3 Own Checks
 ============
@@ -152,9 +164,40 @@ so the incremental route did not keep the other nets' wires. The script was
 not kept. The timing it printed before routing (+13.9 ps after 8 cell swaps)
 did not rest on extracted parasitics.
 
-5 Open
+5 Flow Timing Against Sign-off
+==============================
+
+The 238 ps between the final stage's slack and sign-off's was read by
+timing the final database twice in one script, once with the flow's
+``extract_parasitics`` and once with sign-off's ``SS.spef`` (from
+``signoff run --only parasitics``), on the same libraries and SDC. The
+sign-off SPEF is the same size, 159,700,108 bytes, as the flow's own
+extraction written to a file. The worst path then read::
+
+    flow extraction in the session   clk_core (in) 4.5 fF,  leaf of the SRAM 31.9 fF, wire to SRAM clk 0.0 ps, slack -68.7 ps
+    the same extraction from SPEF    clk_core (in) 16.5 fF, leaf of the SRAM 57.5 fF, wire to SRAM clk 128.4 ps, slack -368.2 ps
+
+So straight after ``extract_parasitics`` the timer saw no wire resistance,
+and the final stage's -129.8 ps, the abstract's clock latency (179.7 ps
+against sign-off's 273 ps) and the slack of the dropped repair stage above
+all rested on it. ``final.tcl`` and ``abstract.tcl`` now write the SPEF and
+read it back. The abstract read again from the same final database gives a
+mean latency of 257.0 ps at SS (min 170.8, max 397.6 ps), 158.9 ps at FF
+and 194.5 ps at TT, and the top's tree was balanced against it
+(runs/solver_top_route.rst).
+
+With the wires timed, the worst path reads its cause: the centre pose
+SRAM's clock pin hangs on a register leaf (21 loads, 57.5 fF) through
+128 ps of wire with a slew of 323 ps, so the SRAM is clocked late, hold at
+its address pins at the fast corner called for delay cells, and hold repair
+(``-allow_setup_violations``) put six ``HB4xp67`` cells of 100 to 180 ps
+each on nets that the setup path shares with five other loads. A leaf
+buffer of its own beside each SRAM clock pin, and hold repair that keeps
+setup, are the fix this points to; it was not tried, since it needs the tile's tree, routes and sign-off run
+again, about four and a half hours, which this pass did not have.
+
+6 Open
 ======
 
 Setup at SS, the clock slew and the slew repair after routing, the bank
-seam, the M7 width markers, the rtl check and the sign-off record row are
-open. No layout picture of the routed tile was made.
+seam, the M7 width markers and the rtl check are open.

@@ -81,3 +81,43 @@ after about 75 minutes, and a run bounded to five iterations a round
 (``GROUTE_ITERATIONS=5``) was still in its congestion rounds after 90
 minutes when the session's time ran out. The top has no routed database,
 GDS or sign-off run, and the cause of the congestion has not been read.
+
+6 Congestion Read
+=================
+
+The clock-tree database of the second pass was routed globally with a
+single congestion iteration and the clock non-default rules taken off, by a
+script outside the flow, and its congestion report was binned by place
+(M2 to M7, adjustments M2 0.45 and M3 to M7 0.25)::
+
+    [INFO GRT-0096] Final congestion report:
+    M2              516411        434388           84.12%            28 /  2 / 315257
+    M4              681280        385332           56.56%            20 /  1 / 247096
+    M6              464286        174456           37.58%            12 /  2 / 102449
+    Total          3462273       1510557           43.63%            65 / 41 / 858581
+
+Nine tenths of the overflow lay within 25 um of the spine (y 144 to 196 um)
+and east of x = 360 um, in routing cells over the tiles whose capacity was
+0. The placed cells gave the cause: the spine held up to 490 um2 of cells in
+each 80 x 8 um bin, 77% of its area, at ``PLACE_DENSITY`` 0.70, while the
+gaps between tiles and the north and south strips were nearly empty. The
+top's cells (5,341 um2 with the tree and 2,263 hold buffers) fill 20% of the
+channels, but the placer had packed them into the spine, whose own cells
+then took the M2 and M4 tracks that the buses and the tile pins need, so
+the router spilled onto the tiles.
+
+Two other causes were tried on the same database and ruled out as the main
+one: with the M6 and M7 adjustment at 0 the overflow fell only from 858,581
+to 807,035, and with the tile's M6 obstructions taken out of the abstract
+altogether (a trial copy of the LEF, not a layout) it stayed at 429,705.
+The 0.25 adjustment still rounds a routing cell over a tile, which holds one
+or two of the open M6 tracks, down to none, so the top now sets M6 and M7
+to 0 (``GROUTE_ADJUSTMENTS``).
+
+Read from the same abstract: the tile's supply stacks from its M6 straps to
+its M8 pins draw full-width horizontal M7 bars in pairs every 10.88 um. The
+top cannot cross a tile on M7 upright, so its buses over the tiles run on
+the open M6 tracks and change layer in the gaps between tiles.
+
+The top was then placed at ``PLACE_DENSITY`` 0.40: the spine bins now hold
+about 200 um2 (31%), and the gaps and strips take the rest.
