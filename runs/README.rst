@@ -177,3 +177,13 @@ below, oldest first.
      - not run
      - not recorded
      - ``8aa8018``, flow ``f933b4b``
+   * - ``solver_top_route.rst`` (third pass)
+     - top
+     - detailed route, first iteration
+     - -634 at global route (-382 after the tree)
+     - -212.6
+     - -134.7 ps at global route (+5.0 after the tree, 2,921 hold buffers)
+     - 666,227
+     - 3,579,386 router violations after the first iteration
+     - not recorded
+     - ``8aa8018``, flow ``aeadf67``

@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. solver_top_route.rst  Top clock tree, first pass
+.. solver_top_route.rst  Top clock tree and routing, three passes
 .. ---------------------------------------------------------------------------
 
 =================================
@@ -121,3 +121,70 @@ the open M6 tracks and change layer in the gaps between tiles.
 
 The top was then placed at ``PLACE_DENSITY`` 0.40: the spine bins now hold
 about 200 um2 (31%), and the gaps and strips take the rest.
+
+7 Third Pass
+============
+
+Flow of commit ``aeadf67``, tile views read again from the tile's final
+database with the SPEF read back (runs/solver_tile_gds.rst, section 5).
+Commands, 8 threads unless stated::
+
+    make build/solver_top/cts.odb SKIP_SETUP_REPAIR=1
+    make build/solver_top/groute.odb GROUTE_ITERATIONS=3 GROUTE_CLOCK_NDR=0 SKIP_GROUTE_REPAIR=1
+    make build/solver_top/route.odb DROUTE_END_ITER=1 THREADS=14
+
+Placement at density 0.40 read -67.5 ps setup (TNS -272 ps). The first clock-tree run showed a fault in
+the balance loop: once a buffer stood in front of the tiles' root, the next
+buffer for the top's tree went in front of both, so every round added about
+26 ps to both sides and 40 rounds ran::
+
+    balance round 0: top registers 679.4 ps, block registers 661.5 ps
+    balance round 39: top registers 1755.0 ps, block registers 1767.3 ps
+
+The run was stopped and ``cts.tcl`` now follows the tiles' entry on the
+clock net and stops when the order flips. The second run printed::
+
+    latency inside a block: 257.0 ps
+    balance round 0: top registers 679.4 ps, block registers 661.5 ps
+    balance round 1: top registers 677.3 ps, block registers 701.8 ps
+    balance: order flipped, one buffer step from even
+
+so the tiles' registers stand 24.5 ps after the top's on the mean, at SS on
+placement parasitics. Hold repair added 2,921 buffers. The stage ended at
+-381.9 ps setup (339 endpoints, TNS -19.9 ns; the worst are scan paths from
+``scan_in`` and the tiles' ``scan_out``, which the flow times as data) and
++5.0 ps hold.
+
+Global route with unbounded iterations ran 25 extra iterations in about 35
+minutes without a report of progress and was stopped. A congestion-only
+trial on the new clock-tree database gave 651,917 after one iteration
+(807,035 on the placement at density 0.70 with the same settings), with the
+overflow still within 25 um of the spine over the tiles. A further trial
+with the tile's M7 obstructions taken out of a copy of the abstract gave
+654,543, so the M7 bars do not limit the router's view. The nets in the
+overflow are the tile interfaces: ``bcast_data`` (2,413 routing cells),
+``result_data`` (1,424), ``scan_out`` (1,207) and ``contrib_data``
+(1,008). Counted at vertical cuts, up to 1,210 nets cross x = 380 um,
+against about 350 horizontal tracks in the 8 um spine.
+
+The bounded global route (three iterations, no clock spacing rule, no
+repair) ended at 666,227 overflow, -634.2 ps setup and -134.7 ps hold on its
+parasitics. Detailed routing was started on it to carry the top through to
+GDS. Its first iteration took 1 hour 48 minutes and ended with 3,579,386
+violations; the second stood at 1,885,174 after 60% when it was stopped,
+since the session had no time left for fill, GDS and sign-off.
+
+Diagnosis: with 8 um channels, the tile pins all on the spine edge and the
+tiles' M6 tracks reachable only through the gaps between tiles, the top's
+horizontal demand along the spine is about three times its tracks. A
+placement density or a layer adjustment does not change that. What would:
+tile pins spread along the edge so that the interface nets do not all run
+along the spine, the tiles' M6 to M8 stacks drawn so that M7 can cross a
+tile (the top could then drop from the open M6 tracks to the pins), or the
+broadcast and result stages placed against each tile's pins. Each needs the
+tile or the floorplan built again; none was tried.
+
+The top has no routed database, GDS or layout sign-off run. Its function
+checks were run on their own: ``signoff run signoff/solver_top.toml --only
+lock,design,bench,coverage,mutants,size`` passed all six (bench 16 of 16,
+mutants in 1,329 s, 25,621 synthesized cells).
