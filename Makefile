@@ -184,7 +184,7 @@ abstract-tile:  $(ABSTRACT)/solver_tile.lef
 
 TOP_SETTINGS := PERIOD_PS=$(PERIOD_PS) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 PLACE_DENSITY=0.40 PLACE_ROUTABILITY=0 DPL_MAX_DISPLACEMENT="1500 700" \
                 GROUTE_ADJUSTMENTS="M6-M7 0.0"
-TOP_VIEWS    := BLOCK_LEFS=$(ABSTRACT)/solver_tile.lef BLOCK_LIB_SLOW=$(ABSTRACT)/solver_tile_slow.lib \
+TOP_VIEWS    := BLOCK_LEFS=$(ABSTRACT)/solver_tile_top.lef BLOCK_OBS_LEF=$(ABSTRACT)/solver_tile.lef BLOCK_LIB_SLOW=$(ABSTRACT)/solver_tile_slow.lib \
                 BLOCK_LIB_FAST=$(ABSTRACT)/solver_tile_fast.lib BLOCK_LATENCY=$(ABSTRACT)/clock_latency_slow.txt
 TOP_ENV      := DESIGN=solver_top OUT_DIR=$(TOP) BUILD_DIR=$(BUILD) $(TOP_SETTINGS) $(TOP_VIEWS) \
                 SDC_FILES=constraints/solver_top_func.sdc

@@ -86,6 +86,8 @@ foreach layer {M1 M2 M4} {
 foreach layer {M3 M5} {
   lappend obs "    LAYER $layer ;" [format "      RECT 0 %.3f %.3f %.3f ;" $pin_strip $width $height]
 }
+# The top's own copy leaves the M6 obstructions out (see below)
+set obs_top $obs
 set m6       [[ord::get_db_tech] findLayer M6]
 set half     [expr {[$m6 getWidth] / 2.0 / $dbu}]
 set pitch    [expr {double([$m6 getPitch]) / $dbu}]
@@ -104,38 +106,46 @@ if {$low < $height} {
 }
 
 # The written OBS section is replaced line by line, keeping only its M7 to
-# M9 shapes
-set input  [open $view/solver_tile.raw.lef]
-set output [open $view/solver_tile.lef w]
-set inside 0
-set layer  ""
-set kept   {}
-while {[gets $input line] >= 0} {
-  if {!$inside && $line eq "  OBS"} {
-    set inside 1
-    continue
-  }
-  if {$inside} {
-    if {$line eq "  END"} {
-      set inside 0
-      puts $output "  OBS"
-      puts $output [join $obs "\n"]
-      foreach {name lines} $kept {
-        puts $output "    LAYER $name ;"
-        puts $output [join $lines "\n"]
-      }
-      puts $output "  END"
+# M9 shapes. Two views are written: solver_tile.lef for integration, and
+# solver_tile_top.lef, the same without the M6 obstructions, for the top's
+# flow. The global router merges a block's obstructions layer by layer and
+# with M6 obstructed closed M7 over the whole tile, so the top draws the
+# same M6 shapes as obstructions of its own (floorplan_top.tcl).
+proc write_view {raw path obs} {
+  set input  [open $raw]
+  set output [open $path w]
+  set inside 0
+  set layer  ""
+  set kept   {}
+  while {[gets $input line] >= 0} {
+    if {!$inside && $line eq "  OBS"} {
+      set inside 1
       continue
     }
-    if {[regexp {^\s*LAYER (\S+)} $line -> layer]} continue
-    if {$layer in {M7 M8 M9}} {
-      dict lappend kept $layer $line
+    if {$inside} {
+      if {$line eq "  END"} {
+        set inside 0
+        puts $output "  OBS"
+        puts $output [join $obs "\n"]
+        foreach {name lines} $kept {
+          puts $output "    LAYER $name ;"
+          puts $output [join $lines "\n"]
+        }
+        puts $output "  END"
+        continue
+      }
+      if {[regexp {^\s*LAYER (\S+)} $line -> layer]} continue
+      if {$layer in {M7 M8 M9}} {
+        dict lappend kept $layer $line
+      }
+      continue
     }
-    continue
+    puts $output $line
   }
-  puts $output $line
+  close $input
+  close $output
 }
-close $input
-close $output
+write_view $view/solver_tile.raw.lef $view/solver_tile.lef $obs
+write_view $view/solver_tile.raw.lef $view/solver_tile_top.lef $obs_top
 file delete $view/solver_tile.raw.lef
 puts "abstract: [llength $reserved] reserved M6 tracks left open"

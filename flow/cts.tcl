@@ -71,7 +71,7 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 45 \
+  -sink_clustering_max_diameter 35 \
   -balance_levels \
   -apply_ndr none \
   -dont_use_dummy_load \
@@ -120,6 +120,7 @@ if {[llength $sram_clocks]} {
   if {![llength $leaves]} {
     error "no register leaf found on [$root getName]"
   }
+  set sram_buffers 0
   foreach {iterm net_name} $sram_clocks {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
@@ -133,9 +134,22 @@ if {[llength $sram_clocks]} {
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    puts [format "SRAM %s clock on %s, %.1f um from its driver" \
-      [[$iterm getInst] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    # A buffer of its own beside the SRAM's clock pin, fed from the net
+    # that feeds the nearest leaf's driver. On the leaf itself the pin hung
+    # on up to 128 ps of wire with a 323 ps slew.
+    set driver [lindex [lsearch -exact -inline -index 0 $leaves $best] 1]
+    set parent [[$driver findITerm A] getNet]
+    set sram_net [odb::dbNet_create $block "sram_clock_$sram_buffers"]
+    $sram_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$driver getMaster] "sram_clock_buffer_$sram_buffers"]
+    incr sram_buffers
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    puts [format "SRAM %s clock buffered from %s, %.1f um from the leaf's driver" \
+      [[$iterm getInst] getName] [$parent getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   }
 }
 
@@ -283,7 +297,9 @@ unset_dont_use [get_lib_cells */HB*xp67*]
 if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 100
 }
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 30
+# Hold repair may not take setup slack: with -allow_setup_violations it put
+# delay cells on SRAM address nets that the setup paths share.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 detailed_placement {*}$legalize_args
 check_placement -verbose
 global_connect

@@ -89,9 +89,12 @@ set columns [list \
 
 # Columns stand against the north edge, pose bank below block bank. Height
 # beyond the columns becomes a band along the spine edge for the port units.
-set column_height [expr {$pose_height + $wide_height}]
+# Abutted, the block bank's lowest M4 pin came closer to the pose bank's top
+# edge shapes than M4 spacing allows, so four M4 pitches separate the banks.
+set bank_gap [expr {4 * $grid_y}]
+set column_height [expr {$pose_height + $bank_gap + $wide_height}]
 set pose_y  [expr {floor(($core_top - $column_height) / $grid_y) * $grid_y}]
-set block_y [expr {$pose_y + $pose_height}]
+set block_y [expr {$pose_y + $pose_height + $bank_gap}]
 foreach column $columns block_bank [lrange $block_banks 0 3] pose_bank [lrange $pose_banks 0 3] {
   lassign $column x orient
   place_macro -macro_name $pose_bank  -location [list $x $pose_y]  -orientation $orient

@@ -91,6 +91,57 @@ foreach tile $tiles index {0 1 2 3 4 5 6 7} {
   [$block findInst $tile] setPlacementStatus FIRM
 }
 
+# The tile view that the top reads has no M6 obstructions: the global
+# router merges a block's obstructions layer by layer, and with M6 in them
+# it closed M7 over every tile. The same M6 shapes, read from the tile's
+# integration view, stand here as obstructions of the top, so that both
+# routers see the reserved M6 tracks open and M7 free above them.
+if {[info exists ::env(BLOCK_OBS_LEF)]} {
+  set m6_rects {}
+  set inside 0
+  set layer ""
+  set view [open $::env(BLOCK_OBS_LEF)]
+  while {[gets $view line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "OBS"} {
+      set inside 1
+      continue
+    }
+    if {!$inside} continue
+    if {$line eq "END"} break
+    if {[regexp {^LAYER (\S+)} $line -> layer]} continue
+    if {$layer eq "M6" && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+      lappend m6_rects [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $view
+  if {![llength $m6_rects]} {
+    error "no M6 obstruction in $::env(BLOCK_OBS_LEF)"
+  }
+  set m6_layer [[ord::get_db_tech] findLayer M6]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach tile $tiles {
+    set inst [$block findInst $tile]
+    set box  [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX}} {
+      error "tile $tile stands $orient; only R0 and MX are drawn"
+    }
+    foreach rect $m6_rects {
+      lassign [lmap v $rect {expr {round($v * $dbu)}}] x0 y0 x1 y1
+      if {$orient eq "MX"} {
+        set y_lo [expr {[$box yMax] - $y1}]
+        set y_hi [expr {[$box yMax] - $y0}]
+      } else {
+        set y_lo [expr {[$box yMin] + $y0}]
+        set y_hi [expr {[$box yMin] + $y1}]
+      }
+      odb::dbObstruction_create $block $m6_layer [expr {[$box xMin] + $x0}] $y_lo [expr {[$box xMin] + $x1}] $y_hi
+    }
+  }
+  puts "tile M6 obstructions drawn at the top: [expr {[llength $m6_rects] * [llength $tiles]}]"
+}
+
 set spine_low  [expr {$south_y + $tile_height}]
 set spine_high $north_y
 set spine_centre [expr {($spine_low + $spine_high) / 2}]

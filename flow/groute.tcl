@@ -78,7 +78,8 @@ if {![info exists ::env(SKIP_GROUTE_REPAIR)]} {
   if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
     repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
   }
-  repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 30
+  # Hold repair may not take setup slack (see cts.tcl)
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 30
   global_route -start_incremental
   detailed_placement {*}$legalize_args
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt

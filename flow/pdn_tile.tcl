@@ -36,7 +36,12 @@ add_pdn_stripe -grid tile -layer M8 -width 0.8 -spacing [expr {$pair_spacing + $
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 
-# pdngen packs V6 cuts 34 nm apart and the DRC deck wants 45
+# M6 and M8 straps run in parallel, so pdngen joins them along their whole
+# length with a full-width M7 bar, which closes M7 over the tile to the top
+# and is wider than the M7 rules allow. pdngen keeps only connected straps,
+# so the connection is made here and its vias are replaced by via stacks
+# after pdngen (add_stack_vias below). pdngen packs V6 cuts 34 nm apart and
+# the DRC deck wants 45.
 add_pdn_connect -grid tile -layers {M6 M8} -cut_pitch 0.078
 
 # SRAM supply pins run along M4 and meet the M5 straps
@@ -82,3 +87,88 @@ proc add_crossing_vias {lower upper via_name offsets} {
   puts "added $count $via_name cuts between $lower and $upper"
 }
 add_crossing_vias M5 M6 VIA56 {-29 29}
+
+# Via stacks from the M6 straps to the M8 pins. Above each crossing of an M6
+# strap with an M5 strap of its net, under an M8 strap of that net, stand
+# three M7 fingers of minimum width on every second M7 track. Each finger
+# has one V6 cut on the M6 strap and a column of V7 cuts into the M8 strap.
+# M7 between the stacks stays open for the top's routing.
+proc add_stack_vias {fingers} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set m7    [$tech findLayer M7]
+  set via67 [$tech findVia VIA67]
+  set via78 [$tech findVia VIA78]
+  set tg    [$block findTrackGrid $m7]
+  set tracks [lsort -integer [$tg getGridX]]
+  set half  [expr {[$m7 getWidth] / 2}]
+  set cut_pitch 78
+  set finger_step [expr {2 * [$m7 getPitchX]}]
+  set stacks 0
+  set v6_count 0
+  set v7_count 0
+  set removed 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach sw [$net getSWires] {
+      foreach box [$sw getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} continue
+        if {[string match {via[67]_[78]_*} [$via getName]]} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+    set swire [lindex [$net getSWires] 0]
+    set m5 {}
+    set m6 {}
+    set m8 {}
+    foreach sw [$net getSWires] {
+      foreach box [$sw getWires] {
+        if {[$box isVia]} continue
+        switch [[$box getTechLayer] getName] {
+          M5 { lappend m5 [expr {([$box xMin] + [$box xMax]) / 2}] }
+          M6 { lappend m6 $box }
+          M8 { lappend m8 $box }
+        }
+      }
+    }
+    foreach high $m8 {
+      foreach low $m6 {
+        set y6 [expr {([$low yMin] + [$low yMax]) / 2}]
+        if {$y6 < [$high yMin] || $y6 > [$high yMax]} continue
+        set x_lo [expr {max([$low xMin], [$high xMin]) + 1000}]
+        set x_hi [expr {min([$low xMax], [$high xMax]) - 1000}]
+        foreach xc $m5 {
+          if {$xc < $x_lo || $xc > $x_hi} continue
+          # first track at or right of the crossing, then every second one
+          set first [lsearch -bisect -integer $tracks $xc]
+          if {[lindex $tracks $first] < $xc} { incr first }
+          set start [expr {$first - ($fingers / 2) * 2}]
+          for {set f 0} {$f < $fingers} {incr f} {
+            set x [lindex $tracks [expr {$start + 2 * $f}]]
+            set y_lo [expr {min($y6 - 27, [$high yMin] + 30)}]
+            set y_hi [expr {[$high yMax] - 30}]
+            odb::dbSBox_create $swire $m7 [expr {$x - $half}] $y_lo [expr {$x + $half}] $y_hi STRIPE
+            odb::dbSBox_create $swire $via67 $x $y6 STRIPE
+            incr v6_count
+            for {set y [expr {[$high yMin] + 50}]} {$y <= [$high yMax] - 50} {incr y $cut_pitch} {
+              if {abs($y - $y6) < $cut_pitch} continue
+              odb::dbSBox_create $swire $via78 $x $y STRIPE
+              incr v7_count
+            }
+          }
+          incr stacks
+        }
+      }
+    }
+  }
+  puts "full-length M6 to M8 vias removed: $removed"
+  puts "via stacks M6 to M8: $stacks, $v6_count V6 and $v7_count V7 cuts"
+  if {$stacks == 0} {
+    error "no via stack placed between M6 and M8"
+  }
+}
+add_stack_vias 3

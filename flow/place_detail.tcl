@@ -15,6 +15,34 @@ estimate_parasitics -placement
 # Repair
 # ---------------------------------------------------------------------------
 
+# An input port that meets logic gets a buffer of its own, so that the pin
+# sees one known load. Ports that reach only registers keep their direct
+# connection, since every port is registered at the pin edge.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    lappend clock_ports [get_full_name $port]
+  }
+}
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isSequential]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+    incr port_buffers
+  }
+}
+puts "input ports buffered: $port_buffers"
+
 # A fan-out limit makes repair build trees for the scan enable and the
 # resets, where the slew repair alone strings buffers in a chain
 set_max_fanout 32 [current_design]
