@@ -187,3 +187,23 @@ below, oldest first.
      - 3,579,386 router violations after the first iteration
      - not recorded
      - ``8aa8018``, flow ``aeadf67``
+   * - ``solver_tile_rebuild.rst``
+     - tile
+     - GDS, sign-off run
+     - -544 at SS (+8.9 after the tree, -509 at global route)
+     - -36.8
+     - -22.1 ps at FF, 10 endpoints (2,282 hold buffers)
+     - 0
+     - 0 router violations, 0 deck violations
+     - 10,805 without macros
+     - ``8aa8018``, flow ``456194f``
+   * - ``solver_top_route.rst`` (fourth pass)
+     - top
+     - global route, ten iterations, on the rebuilt tile's floorplan view
+     - -1,325 at global route (-385 after the tree)
+     - -27.0 after the tree
+     - +3.8 ps after the tree, 2,868 hold buffers
+     - 465,266
+     - not run
+     - not recorded
+     - ``8aa8018``, flow ``456194f``

@@ -9,6 +9,10 @@ Run: Tile to GDS and First Sign-off
 1 Result
 ========
 
+The tile has since been built again from its floorplan, and its sign-off
+figures in the README come from that run (runs/solver_tile_rebuild.rst).
+This record keeps the first run.
+
 The tile of RTL ``8aa8018`` was built with the flow of commit ``f933b4b``
 (outline 165 x 161 um, placement density 0.66, rows from 0.27 um) by
 ``make stitch-tile``, ``cts-tile``, ``groute-tile`` with

@@ -188,3 +188,93 @@ The top has no routed database, GDS or layout sign-off run. Its function
 checks were run on their own: ``signoff run signoff/solver_top.toml --only
 lock,design,bench,coverage,mutants,size`` passed all six (bench 16 of 16,
 mutants in 1,329 s, 25,621 synthesized cells).
+
+8 The Global Router's View of a Tile
+====================================
+
+The trial of section 7 that took the tile's M7 obstructions out of the
+abstract left the router's M7 resource unchanged (502,620, which is the
+channels alone), so that trial did not test what it was meant to. Trials on
+the third pass's clock-tree database, one congestion iteration each, with
+copies of the abstract, gave::
+
+    abstract copy                              M6 resource   M7 resource   overflow
+    as written (M6 and M7 obstructions)            685,117       502,620    654,543
+    M7 and M8 obstructions taken out               685,117       502,620    654,543
+    M6 obstructions taken out                    3,042,201     4,314,346    429,705
+    M6 and M7 taken out, M6 drawn at the top       695,521     4,816,115    531,595
+
+The router merges a block's obstructions layer by layer, and with M6
+obstructed it counts no M7 capacity over any tile, whatever the M7 shapes.
+Drawn as obstructions of the top, the same M6 shapes keep M6 as before and
+leave M7 open. Since commit ``456194f`` the abstract writes
+``solver_tile_top.lef`` without the M6 obstructions for the top's flow, and
+``floorplan_top.tcl`` draws them over each tile (4,032 obstructions). The
+detailed router was always given the tile's real M6 shapes; only the global
+router's model changes.
+
+The same trials show that the global router counts about two thirds of the
+reserved M6 tracks over a tile (an M6 resource of 695,521, where one track
+in five would give about 875,000). Shrinking each obstruction by 2 or 8 nm
+on each side changed nothing (695,521 both), so the loss is the router's
+rounding per routing cell of 0.57 um, not the spacing at the edges.
+
+Crossing counts on the clock-tree database, nets followed through buffers
+to their first logic cell or tile pin, at x = 380 um (1,196 nets in all):
+``result_data`` 140, ``bcast_data`` about 190, ``contrib_data`` 123,
+``scan_out`` 16, and about 650 between cells of the top's own logic
+(scalar unit, result merge, sequencer, packet decoder) that the placer
+spread along the channels.
+
+9 Fourth Pass, on the Rebuilt Tile's Floorplan View
+===================================================
+
+The tile was built again from its floorplan with the supply stacks of
+commit ``456194f`` (runs/solver_tile_gds.rst, section 7). Its LEF was
+written from the tile's floorplan database, which already holds the pins,
+the grid and the rule-drawn obstructions of the final view; the timing
+views and latency were the previous tile's (257.0 ps). The top was run
+through placement, tree and a bounded global route on them by a script
+outside the make chain (to a separate build folder), with the settings of
+``TOP_SETTINGS`` and ``SKIP_SETUP_REPAIR=1``, then ``GROUTE_ITERATIONS=10
+GROUTE_CLOCK_NDR=0 SKIP_GROUTE_REPAIR=1``, 6 threads. It printed::
+
+    tile M6 obstructions drawn at the top: 4032
+    balance round 1: top registers 676.3 ps, block registers 701.9 ps
+    Inserted 2868 hold buffers.
+    worst slack max -385.33  (after the tree, placement parasitics)
+    worst slack min 3.81
+    M6   695521   605083   87.00%   11 / 1 / 434083
+    M7  4738309   489972   10.34%    2 / 6 /   2403
+    Total                              34 / 12 / 465266
+    worst slack max -1325.30  (global-route parasitics)
+
+With M7 open, the routes now use the reserved M6 tracks over the whole
+height of the tiles (overflow from y = 96 to 250 um, against 144 to 196 um
+in section 6) and M6 becomes the limit: 87% of the resource the router
+counts, 434,083 of the 465,266 overflow, nearly all in routing cells where
+the rounding above leaves no M6 track. The wire length grew from 954,157
+to 1,310,582 um and setup on these parasitics fell to -1,325 ps.
+
+A second model was tried on the same tree database: no M6 obstructions for
+the global router, and a region adjustment of 0.72 on M6 over each tile,
+which the router turned into about a third of the M6 tracks (resource
+1,336,681, more than the one in five the tile leaves). One iteration gave
+354,057 overflow (M6 346,838); ten gave about 210,000 (M6 192,028). Even
+with that optimistic capacity the overflow does not clear in ten
+iterations. A run of forty was stopped after fourteen to give the tile's
+detailed route the cores. The other global router (``global_route
+-use_cugr``) on the obstruction model ended with 28,501 nets in overflow,
+a wire overflow of 321,775 and 2,098,202 um of wire.
+
+Diagnosis: over the tiles only one M6 track in five is open to the top,
+M6 is the top's only horizontal layer there, and the top's horizontal
+demand (1,196 nets at the worst cut, over half of them the top's own logic
+spread along 8 um channels) is about what the spine and the reserved
+tracks hold together. Detailed routing was not started. What is left to
+try: keep the top's own modules compact (placement regions for the scalar
+unit, sequencer and result merge at the centre of the spine) so that their
+nets stop running along the die; a global-route cell a whole number of
+reserved periods high (1.6 um), so that the router counts the reserved
+tracks as the detailed router sees them; and then a detailed-route trial
+on the region model.
