@@ -30,7 +30,7 @@ TOP_SDC       := constraints/solver_top.sdc constraints/solver_top_func.sdc cons
         synth-top floorplan-top place-top ci-flow ci-checks-tile check-floorplan \
         check-floorplan-top check-floorplan-selftest images images-routed clean-tile clean-top FORCE
 .PHONY: signoff
-.PHONY: cts-tile groute-tile route-tile final-tile cts-top groute-top route-top final-top
+.PHONY: cts-tile groute-tile route-tile eco-tile final-tile cts-top groute-top route-top final-top
 .PHONY: stitch-tile stitch-top stitch-selftest scan-sim-tile scan-sim-top scan-sim-selftest \
         reset-xcheck-tile reset-xcheck-top reset-xcheck-selftest
 
@@ -80,7 +80,8 @@ endef
 # ---------------------------------------------------------------------------
 
 TILE_OUTLINE  ?= 165.0 161.0
-TILE_SETTINGS := PERIOD_PS=$(PERIOD_PS) TILE_OUTLINE="$(TILE_OUTLINE)" SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M5-M6 PLACE_DENSITY=0.66
+TILE_SETTINGS := PERIOD_PS=$(PERIOD_PS) TILE_OUTLINE="$(TILE_OUTLINE)" SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M5-M6 PLACE_DENSITY=0.66 \
+                 GROUTE_SETUP_REPAIR=0 DROUTE_END_ITER=25
 TILE_ENV      := DESIGN=solver_tile OUT_DIR=$(TILE) BUILD_DIR=$(BUILD) $(TILE_SETTINGS) \
                  SDC_FILES=constraints/solver_tile_func.sdc
 
@@ -134,6 +135,28 @@ $(ABSTRACT)/solver_tile.lef: $(TILE)/abstract.stamp
 	$(TILE_ENV) CORNER=lef VIEW_DIR=$(ABSTRACT) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) flow/abstract.tcl > $(TILE)/logs/abstract_lef.log 2>&1 \
 	  || { tail -20 $(TILE)/logs/abstract_lef.log; exit 1; }
 
+# Implementation views of the tile for the top's layout stages, written from
+# the tile's global route. Pins, grid and obstructions come from the
+# floorplan, so the LEF is the final one; the timing views carry the tree's
+# latency on global-route wires. The top's layout can so run while the tile
+# is routed in detail. Sign-off, hand-off and the top's GDS read the final
+# views above.
+IMPL_VIEWS := $(TILE)/abstract_impl
+IMPL_VIEW_FILES := $(addprefix $(IMPL_VIEWS)/,solver_tile.lef solver_tile_top.lef solver_tile_slow.lib \
+                   solver_tile_fast.lib clock_latency_slow.txt)
+$(TILE)/abstract_impl.stamp: $(COMMON_FLOW) flow/abstract.tcl $(TILE_SDC) $(TILE)/groute.odb FORCE
+	$(call stamp,groute)
+$(IMPL_VIEWS)/solver_tile.lef: $(TILE)/abstract_impl.stamp
+	@mkdir -p $(IMPL_VIEWS)
+	for corner in slow fast lef; do \
+	  $(TILE_ENV) CORNER=$$corner VIEW_DIR=$(IMPL_VIEWS) ABSTRACT_SOURCE=groute \
+	    $(OPENROAD) flow/abstract.tcl > $(TILE)/logs/abstract_impl_$$corner.log 2>&1 \
+	    || { tail -20 $(TILE)/logs/abstract_impl_$$corner.log; exit 1; }; \
+	done
+	@cat $(IMPL_VIEWS)/clock_latency_slow.txt
+$(filter-out %/solver_tile.lef,$(IMPL_VIEW_FILES)): $(IMPL_VIEWS)/solver_tile.lef
+	@test -f $@
+
 # Clock tree, routing and fill from the stitched netlist
 $(TILE)/cts.stamp: $(COMMON_FLOW) flow/cts.tcl $(TILE_SDC) $(TILE)/stitched.odb FORCE
 	$(call stamp,$(TILE_SETTINGS))
@@ -156,10 +179,19 @@ $(TILE)/route.odb: $(TILE)/route.stamp
 	  || { tail -20 $(TILE)/logs/route.log; exit 1; }
 	@grep -E "violations|DRT-0198" $(TILE)/logs/route.log | tail -3
 
-$(TILE)/final.stamp: $(COMMON_FLOW) flow/final.tcl $(TILE)/route.odb FORCE
+# Timing ECO on the routed tile: repair on extracted wires, then the
+# detailed router routes the changed nets again
+$(TILE)/eco.stamp: $(COMMON_FLOW) flow/eco.tcl $(TILE_SDC) $(TILE)/route.odb FORCE
+	$(call stamp,$(TILE_SETTINGS))
+$(TILE)/eco.odb: $(TILE)/eco.stamp
+	$(TILE_ENV) $(OPENROAD) flow/eco.tcl > $(TILE)/logs/eco.log 2>&1 \
+	  || { tail -20 $(TILE)/logs/eco.log; exit 1; }
+	@grep -E "^(routed|after|eco)[ :]" $(TILE)/logs/eco.log
+
+$(TILE)/final.stamp: $(COMMON_FLOW) flow/final.tcl $(TILE)/eco.odb FORCE
 	$(call stamp,$(TILE_SETTINGS))
 $(TILE)/final.odb: $(TILE)/final.stamp
-	$(TILE_ENV) $(OPENROAD) flow/final.tcl > $(TILE)/logs/final.log 2>&1 \
+	$(TILE_ENV) FINAL_SOURCE=eco $(OPENROAD) flow/final.tcl > $(TILE)/logs/final.log 2>&1 \
 	  || { tail -20 $(TILE)/logs/final.log; exit 1; }
 	@grep -E "^worst slack|^tns|^failing" $(TILE)/logs/final.log
 
@@ -167,6 +199,7 @@ $(TILE)/final.gds: $(TILE)/final.odb
 	$(call gds,solver_tile,$(TILE),$(SRAM_LEFS),$(CELL_GDS))
 
 cts-tile:       $(TILE)/cts.odb
+eco-tile:       $(TILE)/eco.odb
 groute-tile:    $(TILE)/groute.odb
 route-tile:     $(TILE)/route.odb
 final-tile:     $(TILE)/final.gds
@@ -183,9 +216,10 @@ abstract-tile:  $(ABSTRACT)/solver_tile.lef
 # ---------------------------------------------------------------------------
 
 TOP_SETTINGS := PERIOD_PS=$(PERIOD_PS) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 PLACE_DENSITY=0.40 PLACE_ROUTABILITY=0 DPL_MAX_DISPLACEMENT="1500 700" \
-                GROUTE_ADJUSTMENTS="M6-M7 0.0"
-TOP_VIEWS    := BLOCK_LEFS=$(ABSTRACT)/solver_tile_top.lef BLOCK_OBS_LEF=$(ABSTRACT)/solver_tile.lef BLOCK_LIB_SLOW=$(ABSTRACT)/solver_tile_slow.lib \
-                BLOCK_LIB_FAST=$(ABSTRACT)/solver_tile_fast.lib BLOCK_LATENCY=$(ABSTRACT)/clock_latency_slow.txt
+                GROUTE_ADJUSTMENTS="M6-M7 0.0" SKIP_SETUP_REPAIR=1 GROUTE_ITERATIONS=10 GROUTE_CLOCK_NDR=0 \
+                SKIP_GROUTE_REPAIR=1 DROUTE_END_ITER=1
+TOP_VIEWS    := BLOCK_LEFS=$(IMPL_VIEWS)/solver_tile_top.lef BLOCK_OBS_LEF=$(IMPL_VIEWS)/solver_tile.lef BLOCK_LIB_SLOW=$(IMPL_VIEWS)/solver_tile_slow.lib \
+                BLOCK_LIB_FAST=$(IMPL_VIEWS)/solver_tile_fast.lib BLOCK_LATENCY=$(IMPL_VIEWS)/clock_latency_slow.txt
 TOP_ENV      := DESIGN=solver_top OUT_DIR=$(TOP) BUILD_DIR=$(BUILD) $(TOP_SETTINGS) $(TOP_VIEWS) \
                 SDC_FILES=constraints/solver_top_func.sdc
 
@@ -199,7 +233,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	@grep -A1 "Chip area" $(TOP)/synth_stat.txt | head -2
 
 $(TOP)/floorplan.stamp: $(COMMON_FLOW) flow/floorplan_top.tcl flow/pdn_top.tcl $(TOP)/synth.v \
-                        $(ABSTRACT)/solver_tile.lef FORCE
+                        $(IMPL_VIEW_FILES) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(TOP_ENV) NETLIST=$(TOP)/synth.v $(OPENROAD) flow/floorplan_top.tcl > $(TOP)/logs/floorplan.log 2>&1 \
@@ -212,27 +246,27 @@ $(TOP)/scan.odb: $(TOP)/scan.stamp
 	  || { tail -20 $(TOP)/logs/scan.log; exit 1; }
 	@grep "scan flops" $(TOP)/logs/scan.log
 
-$(TOP)/global.stamp: $(COMMON_FLOW) flow/place_global.tcl $(TOP_SDC) $(TOP)/scan.odb FORCE
+$(TOP)/global.stamp: $(COMMON_FLOW) flow/place_global.tcl $(TOP_SDC) $(TOP)/scan.odb $(IMPL_VIEW_FILES) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/global.odb: $(TOP)/global.stamp
 	$(TOP_ENV) $(OPENROAD) flow/place_global.tcl > $(TOP)/logs/global.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/global.log; exit 1; }
 
-$(TOP)/placed.stamp: $(COMMON_FLOW) flow/place_detail.tcl $(TOP_SDC) $(TOP)/global.odb FORCE
+$(TOP)/placed.stamp: $(COMMON_FLOW) flow/place_detail.tcl $(TOP_SDC) $(TOP)/global.odb $(IMPL_VIEW_FILES) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/placed.odb: $(TOP)/placed.stamp
 	$(TOP_ENV) $(OPENROAD) flow/place_detail.tcl > $(TOP)/logs/placed.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/placed.log; exit 1; }
 	@grep -E "^worst slack|^tns" $(TOP)/logs/placed.log
 
-$(TOP)/cts.stamp: $(COMMON_FLOW) flow/cts.tcl $(TOP_SDC) $(TOP)/stitched.odb $(ABSTRACT)/solver_tile.lef FORCE
+$(TOP)/cts.stamp: $(COMMON_FLOW) flow/cts.tcl $(TOP_SDC) $(TOP)/stitched.odb $(IMPL_VIEW_FILES) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(TOP_ENV) $(OPENROAD) flow/cts.tcl > $(TOP)/logs/cts.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/cts.log; exit 1; }
 	@grep -E "^balance|^worst slack|^tns|^failing" $(TOP)/logs/cts.log
 
-$(TOP)/groute.stamp: $(COMMON_FLOW) flow/groute.tcl $(TOP_SDC) $(TOP)/cts.odb FORCE
+$(TOP)/groute.stamp: $(COMMON_FLOW) flow/groute.tcl $(TOP_SDC) $(TOP)/cts.odb $(IMPL_VIEW_FILES) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/groute.odb: $(TOP)/groute.stamp
 	$(TOP_ENV) $(OPENROAD) flow/groute.tcl > $(TOP)/logs/groute.log 2>&1 \
@@ -246,7 +280,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	  || { tail -20 $(TOP)/logs/route.log; exit 1; }
 	@grep -E "violations|DRT-0198" $(TOP)/logs/route.log | tail -3
 
-$(TOP)/final.stamp: $(COMMON_FLOW) flow/final.tcl $(TOP)/route.odb FORCE
+$(TOP)/final.stamp: $(COMMON_FLOW) flow/final.tcl $(TOP)/route.odb $(IMPL_VIEW_FILES) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/final.odb: $(TOP)/final.stamp
 	$(TOP_ENV) $(OPENROAD) flow/final.tcl > $(TOP)/logs/final.log 2>&1 \

@@ -35,6 +35,10 @@ if {$corner ne "lef"} {
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $view/solver_tile_$corner.spef] 1]
     read_spef $view/solver_tile_$corner.spef
     sta::set_path_divider /
+  } elseif {$source eq "groute"} {
+    # The top's implementation views: the global route's wires give the
+    # tree a latency near the routed one, which placement estimates do not
+    estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
   }

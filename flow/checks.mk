@@ -5,7 +5,7 @@
 CHECKS         := $(BUILD)/checks
 STA            ?= sta
 SIGNOFF_OUT    ?= $(BUILD)/signoff
-TILE_LAYOUT    ?= $(TILE)/route.odb
+TILE_LAYOUT    ?= $(TILE)/eco.odb
 TOP_LAYOUT     ?= $(TOP)/route.odb
 FLAT_CORNERS   := SS FF
 PLACEMENT_ONLY ?=

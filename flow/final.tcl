@@ -5,7 +5,12 @@
 source flow/setup.tcl
 source flow/rules.tcl
 suppress_message STA 1212
-load_stage $out_dir/route.odb {slow fast} 1
+# The tile's final stage starts from its timing ECO (FINAL_SOURCE=eco)
+set source route
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set source $::env(FINAL_SOURCE)
+}
+load_stage $out_dir/$source.odb {slow fast} 1
 set_propagated_clock [all_clocks]
 set reports $out_dir/reports
 file mkdir $reports

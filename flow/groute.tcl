@@ -74,8 +74,14 @@ if {![info exists ::env(SKIP_GROUTE_REPAIR)]} {
   estimate_parasitics -global_routing
   unset_dont_use [get_lib_cells */HB*xp67*]
   repair_design
-  # A first pass may leave setup to the routed database
-  if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
+  # A level may leave setup to the routed database (GROUTE_SETUP_REPAIR=0):
+  # on the tile this repair printed its first row and no second in 25
+  # minutes. SKIP_SETUP_REPAIR skips it here and after the tree.
+  set setup_repair [expr {![info exists ::env(SKIP_SETUP_REPAIR)]}]
+  if {[info exists ::env(GROUTE_SETUP_REPAIR)] && !$::env(GROUTE_SETUP_REPAIR)} {
+    set setup_repair 0
+  }
+  if {$setup_repair} {
     repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
   }
   # Hold repair may not take setup slack (see cts.tcl)

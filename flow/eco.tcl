@@ -1,0 +1,174 @@
+# ---------------------------------------------------------------------------
+# eco.tcl  Timing repair on the routed database and routing of its changes
+# ---------------------------------------------------------------------------
+
+# Slew, capacitance, setup and hold are repaired on the extracted wires of
+# the detailed route. The new cells are legalized, the nets whose pins or
+# cells changed lose their wires and get new guides, and the detailed router
+# routes them again around the routing that stays.
+
+source flow/setup.tcl
+source flow/rules.tcl
+suppress_message STA 1212
+load_stage $out_dir/route.odb {slow fast} 1
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $out_dir/reports
+file mkdir $reports
+
+set clock_layers [split $::env(CLOCK_LAYERS) -]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+apply_padding
+
+# The timer reads the extraction in full only from the SPEF (see final.tcl)
+proc read_extraction {name} {
+  global platform_dir out_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/$name.spef
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $out_dir/$name.spef] 1]
+  read_spef $out_dir/$name.spef
+  sta::set_path_divider /
+}
+
+proc report_state {tag} {
+  puts "$tag: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps\
+    ([sta::endpoint_violation_count max] endpoints),\
+    hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps\
+    ([sta::endpoint_violation_count min] endpoints)"
+}
+
+# Each net's pins and each cell's place before the repair, to find what the
+# repair and the legalizer changed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set pins_before([$net getName]) [net_pins $net]
+}
+array set place_before {}
+foreach inst [$block getInsts] {
+  set place_before([$inst getName]) "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+}
+
+read_extraction eco_before
+report_state "routed"
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+global_route -start_incremental
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_design
+report_state "after repair_design"
+# Setup on the worst paths first, bounded, then hold without taking setup
+# slack (see cts.tcl)
+repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 50
+report_state "after setup repair"
+repair_timing -hold -hold_margin 2 -max_buffer_percent 5
+report_state "after hold repair"
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Wires of the changed nets
+# ---------------------------------------------------------------------------
+
+# Cells added, moved, turned or resized, binned by 5 um for the retry below
+array set changed_insts {}
+array set changed_bins {}
+set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+  if {![info exists place_before($name)] || $place_before($name) ne $now} {
+    set changed_insts($name) 1
+    set box [$inst getBBox]
+    set changed_bins([expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]) 1
+  }
+}
+
+proc destroy_wire {net} {
+  if {[$net getSigType] in {POWER GROUND}} { return 0 }
+  if {[$net getWire] eq "NULL"} { return 0 }
+  odb::dbWire_destroy [$net getWire]
+  return 1
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[info exists changed_insts([[$iterm getInst] getName])]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    incr rerouted [destroy_wire $net]
+  }
+}
+puts "eco: [array size changed_insts] cells added, moved or resized, $rerouted nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+
+set end_iter {}
+if {[info exists ::env(DROUTE_END_ITER)]} {
+  set end_iter [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
+proc route_changes {} {
+  global reports end_iter
+  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 {*}$end_iter -verbose 1
+}
+# The router can stop on pins near the changes that it finds without an
+# access point (DRT-1231) on nets that were not touched. The nets of every
+# cell within 5 um of a change then lose their wires too, and it runs again.
+if {[catch route_changes message]} {
+  puts "eco: detailed route stopped ($message); nets near the changes are routed again"
+  set more 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set bx [expr {[$box xMin] / $bin}]
+    set by [expr {[$box yMin] / $bin}]
+    set near 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {[info exists changed_bins([expr {$bx + $dx}],[expr {$by + $dy}])]} { set near 1 }
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { incr more [destroy_wire $net] }
+    }
+  }
+  puts "eco: $more more nets to route again"
+  route_changes
+}
+
+save_stage eco
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+read_extraction eco_after
+report_state "eco"
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/eco_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $reports/eco_hold.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
+file delete $out_dir/eco_before.spef $out_dir/eco_after.spef
