@@ -3,9 +3,8 @@
 # ---------------------------------------------------------------------------
 
 # Slew, capacitance, setup and hold are repaired on the extracted wires of
-# the detailed route. The new cells are legalized, the nets whose pins or
-# cells changed lose their wires and get new guides, and the detailed router
-# routes them again around the routing that stays.
+# the detailed route. The new cells are legalized, the changed nets get new
+# guides, and the detailed router routes the block again from the guides.
 
 source flow/setup.tcl
 source flow/rules.tcl
@@ -85,17 +84,13 @@ check_placement -verbose
 # Wires of the changed nets
 # ---------------------------------------------------------------------------
 
-# Cells added, moved, turned or resized, binned by 5 um for the retry below
+# Cells added, moved, turned or resized
 array set changed_insts {}
-array set changed_bins {}
-set bin [expr {5 * [$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
   if {![info exists place_before($name)] || $place_before($name) ne $now} {
     set changed_insts($name) 1
-    set box [$inst getBBox]
-    set changed_bins([expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]) 1
   }
 }
 
@@ -106,7 +101,8 @@ proc destroy_wire {net} {
   return 1
 }
 
-set rerouted 0
+# Nets whose pins or cells changed, counted for the report
+set changed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
@@ -119,46 +115,24 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$changed} {
-    incr rerouted [destroy_wire $net]
-  }
+  incr changed_nets $changed
 }
-puts "eco: [array size changed_insts] cells added, moved or resized, $rerouted nets to route again"
+# With only the changed nets' wires destroyed, the detailed router took the
+# remaining wires in and stopped on broken connectivity of untouched nets
+# (checkConnectivity break). Every signal wire is therefore destroyed, the
+# global route's guides stay, and the router routes the tile again from them.
+set destroyed 0
+foreach net [$block getNets] {
+  incr destroyed [destroy_wire $net]
+}
+puts "eco: [array size changed_insts] cells added, moved or resized on $changed_nets nets; $destroyed wires routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
 set end_iter {}
 if {[info exists ::env(DROUTE_END_ITER)]} {
   set end_iter [list -droute_end_iter $::env(DROUTE_END_ITER)]
 }
-proc route_changes {} {
-  global reports end_iter
-  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 {*}$end_iter -verbose 1
-}
-# The router can stop on pins near the changes that it finds without an
-# access point (DRT-1231) on nets that were not touched. The nets of every
-# cell within 5 um of a change then lose their wires too, and it runs again.
-if {[catch route_changes message]} {
-  puts "eco: detailed route stopped ($message); nets near the changes are routed again"
-  set more 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set bx [expr {[$box xMin] / $bin}]
-    set by [expr {[$box yMin] / $bin}]
-    set near 0
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        if {[info exists changed_bins([expr {$bx + $dx}],[expr {$by + $dy}])]} { set near 1 }
-      }
-    }
-    if {!$near} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} { incr more [destroy_wire $net] }
-    }
-  }
-  puts "eco: $more more nets to route again"
-  route_changes
-}
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 {*}$end_iter -verbose 1
 
 save_stage eco
 
