@@ -28,8 +28,13 @@ set scan_inputs [get_ports {scan_en scan_in[*]}]
 if {$top_mode eq "func"} {
   # Functional mode: the reset synchronizers are in use and the scan enable
   # is low, so neither test path is timed at the functional periods.
+  # The layout flow sets flow_scan_free and leaves the enable timed, as in
+  # the tile, so that repair buffers its fan-out: held at 0 it reached the
+  # routed top unbuffered (6,982 fF at sign-off in shift).
   set_case_analysis 0 [get_ports scan_mode]
-  set_case_analysis 0 [get_ports scan_en]
+  if {![info exists ::flow_scan_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
   set scan_inputs [get_ports {scan_in[*]}]
 } else {
   # Shift mode holds only the test mode. The scan enable stays a timed input,
@@ -142,6 +147,14 @@ set_input_delay  {*}$map_outside  -max $scan_budget $map_scan_in
 set_input_delay  {*}$map_outside  -min 0            $map_scan_in
 set_output_delay {*}$map_outside  -max $scan_budget $map_scan_out
 set_output_delay {*}$map_outside  -min 0            $map_scan_out
+# The layout flow times the scan enable at the functional period, where it
+# never switches, so it gets the whole period there (as in the tile)
+if {$top_mode eq "func" && [info exists ::flow_scan_free]} {
+  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$map_outside  -max 0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$map_outside  -min 0 -add_delay [get_ports scan_en]
+}
 if {$top_mode eq "shift"} {
   # The scan enable reaches registers of both clocks
   set_input_delay {*}$map_outside -max $scan_budget -add_delay [get_ports scan_en]
