@@ -196,17 +196,18 @@ whose run has not been made is open.
      - bench runs ``random`` and ``backpressure``
      - pass
    * - R4, R6
-     - own utilization check on the routed tile; tile global and detailed
-       route (Run: Tile to GDS and First Sign-off)
-     - 63.2% routed at 165 x 161 um (at least 56% holds); global route
-       reached no overflow after 29 extra iterations, detailed route ended
-       with 4 markers (pass, markers open)
+     - own utilization check on the routed tile after its timing ECO; tile
+       global and detailed route (Run: Tile Timing ECO and the Top Routed
+       to GDS)
+     - 63.0% routed at 165 x 161 um (at least 56% holds); global route
+       reached no overflow, detailed route and the ECO's route ended with
+       0 violations, the deck check passes (pass)
    * - R5, R8
      - floorplan check of the tile; own channel and outline check on the
-       placed top of the earlier die; top global route
-     - tile passes (425 pins within 38.3 to 126.6 um); the 692 x 346 um
-       die is 2:1 by construction but not measured; top global route did
-       not clear its overflow (open)
+       routed top; top global and detailed route (same run)
+     - tile passes; widest channel 8.000 um and 691.920 x 345.960 um,
+       2.0000:1 (pass); top global route ends with 449,633 overflow on M6
+       and detailed route was stopped at 286,214 violations (open)
    * - R7
      - bench run ``workload``
      - 3,165 cycles an iteration against 3,360, block_cycles 17 (pass)
@@ -222,10 +223,12 @@ whose run has not been made is open.
      - bench runs ``reset_core`` and ``reset_min``
      - pass
    * - R12, R13
-     - sign-off of the routed tile in ``func`` and ``shift``;
-       ``constrained`` and ``crossings`` at the top not run
-     - tile shift setup +4.0 ns and hold +2.7 ps at worst, constrained and
-       crossings pass; top open
+     - sign-off of the routed tile and of the routed top in ``func`` and
+       ``shift`` (same run)
+     - tile shift setup +3.9 ns and hold +2.4 ps at worst, constrained and
+       crossings pass; top constrained (19 of 19), crossings (8 of 8) and
+       exceptions pass; top slack fails (setup -1,306 ps and hold -685 ps
+       at SS) on a route that did not converge (open)
    * - R14, R15
      - bench runs ``nan_drops``, ``curvature`` and ``workload``
      - pass

@@ -207,3 +207,23 @@ below, oldest first.
      - not run
      - not recorded
      - ``8aa8018``, flow ``456194f``
+   * - ``both_levels_gds.rst`` (tile)
+     - tile
+     - timing ECO, GDS, sign-off run
+     - -236 at SS (-544 before the ECO; TT +85.7, FF +142.5)
+     - -8.4
+     - +2.4 ps at FF, 0 endpoints (11 ECO hold buffers)
+     - 0
+     - 0 router violations, 0 deck violations
+     - 10,821 without macros
+     - ``8aa8018``, flow ``f464705``
+   * - ``both_levels_gds.rst`` (top)
+     - top
+     - detailed route stopped after two iterations, GDS, sign-off run
+     - -1,306 at SS (sign-off), -1,393 at global route, -386 after the tree
+     - -491.7
+     - -685 ps at SS, 3,034 endpoints (2,929 hold buffers)
+     - 449,633
+     - 286,214 router violations
+     - not recorded
+     - ``8aa8018``, flow ``f464705``
