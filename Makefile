@@ -31,7 +31,7 @@ TOP_SDC       := constraints/solver_top.sdc constraints/solver_top_func.sdc cons
         check-floorplan-top check-floorplan-selftest images images-routed clean-tile clean-top FORCE
 .PHONY: signoff
 .PHONY: cts-tile groute-tile route-tile eco-tile final-tile cts-top groute-top route-top final-top
-.PHONY: stitch-tile stitch-top stitch-selftest scan-sim-tile scan-sim-top scan-sim-selftest \
+.PHONY: stitch-tile stitch-top stitch-selftest scan-sim-tile scan-sim-top scan-sim-selftest scan-sim-routed \
         reset-xcheck-tile reset-xcheck-top reset-xcheck-selftest
 
 all: place-tile place-top
@@ -346,6 +346,18 @@ scan-sim-top: $(TOP)/stitched.odb $(TILE)/stitched.odb
 	  --chains $(TOP)/scan_chains.txt --tile-netlist $(TILE)/stitched.v \
 	  --tile-chains $(TILE)/scan_chains.txt --tile-stand-in --work $(SCAN)/shift_top
 
+# Shift simulation of the routed netlists, read by the recipe so that it
+# starts no layout stage
+scan-sim-routed:
+	@for file in $(TILE)/final.v $(TOP)/final.v; do \
+	  test -f $$file || { echo "FAIL  input          no file $$file"; exit 1; }; \
+	done
+	$(PYTHON) scripts/scan_shift_sim.py --level solver_tile --netlist $(TILE)/final.v \
+	  --chains $(TILE)/scan_chains.txt --work $(SCAN)/shift_tile_routed
+	$(PYTHON) scripts/scan_shift_sim.py --level solver_top --netlist $(TOP)/final.v \
+	  --chains $(TOP)/scan_chains.txt --tile-netlist $(TILE)/final.v \
+	  --tile-chains $(TILE)/scan_chains.txt --tile-stand-in --work $(SCAN)/shift_top_routed
+
 # A broken chain must be found
 scan-sim-selftest: $(TILE)/stitched.odb
 	@mkdir -p $(SCAN)/shift_selftest
@@ -425,10 +437,18 @@ ci-flow:
 
 # Both levels to GDS, then the sign-off runs, tile first, since the top's
 # run reads the tile's. A failing run does not stop the other checks.
+# The own checks follow: layout rules, flat timing (the top's sign-off
+# folder holds no netlist of its own, so the flow's is named), IR sum and the
+# shift simulation of the routed netlists.
 signoff: $(TILE)/final.gds $(ABSTRACT)/solver_tile.lef $(TOP)/final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/solver_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/solver_top.toml || status=1; \
+	$(MAKE) check-layout-tile || status=1; \
+	$(MAKE) check-layout-top || status=1; \
+	$(MAKE) flat-timing TOP_NETLIST=$(TOP)/final.v || status=1; \
+	$(MAKE) ir-sum || status=1; \
+	$(MAKE) scan-sim-routed || status=1; \
 	exit $$status
 
 # Own layout, flat timing and IR drop checks
