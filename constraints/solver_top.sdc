@@ -147,12 +147,15 @@ set_input_delay  {*}$map_outside  -max $scan_budget $map_scan_in
 set_input_delay  {*}$map_outside  -min 0            $map_scan_in
 set_output_delay {*}$map_outside  -max $scan_budget $map_scan_out
 set_output_delay {*}$map_outside  -min 0            $map_scan_out
-# The layout flow times the scan enable at the functional period, where it
-# never switches, so it gets the whole period there (as in the tile)
+# The layout flow times the scan enable in functional mode, where it never
+# switches. It gets the time of the shift mode (10 ns period, 5 ns budget),
+# since at the functional period its tree across the die missed by 832 ps
+# after placement and drove setup repair over 5,381 enable pins.
 if {$top_mode eq "func" && [info exists ::flow_scan_free]} {
-  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+  set enable_time 5000
+  set_input_delay {*}$core_outside -max [expr {$core_period - $enable_time}] [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-  set_input_delay {*}$map_outside  -max 0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$map_outside  -max [expr {$map_period - $enable_time}] -add_delay [get_ports scan_en]
   set_input_delay {*}$map_outside  -min 0 -add_delay [get_ports scan_en]
 }
 if {$top_mode eq "shift"} {

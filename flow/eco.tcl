@@ -37,7 +37,7 @@ proc report_state {tag} {
     ([sta::endpoint_violation_count min] endpoints)"
 }
 
-# Each net's pins and each cell's place before the repair, to find what the
+# Each net's pins and each cell's place before a round, to find what the
 # repair and the legalizer changed
 proc net_pins {net} {
   set pins {}
@@ -49,50 +49,6 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-array set pins_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set pins_before([$net getName]) [net_pins $net]
-}
-array set place_before {}
-foreach inst [$block getInsts] {
-  set place_before([$inst getName]) "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-}
-
-read_extraction eco_before
-report_state "routed"
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt
-
-# ---------------------------------------------------------------------------
-# Repair
-# ---------------------------------------------------------------------------
-
-global_route -start_incremental
-unset_dont_use [get_lib_cells */HB*xp67*]
-repair_design
-report_state "after repair_design"
-# Setup on the worst paths first, bounded, then hold without taking setup
-# slack (see cts.tcl)
-repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 50
-report_state "after setup repair"
-repair_timing -hold -hold_margin 2 -max_buffer_percent 5
-report_state "after hold repair"
-detailed_placement
-check_placement -verbose
-
-# ---------------------------------------------------------------------------
-# Wires of the changed nets
-# ---------------------------------------------------------------------------
-
-# Cells added, moved, turned or resized
-array set changed_insts {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-  if {![info exists place_before($name)] || $place_before($name) ne $now} {
-    set changed_insts($name) 1
-  }
-}
 
 proc destroy_wire {net} {
   if {[$net getSigType] in {POWER GROUND}} { return 0 }
@@ -101,38 +57,94 @@ proc destroy_wire {net} {
   return 1
 }
 
-# Nets whose pins or cells changed, counted for the report
-set changed_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[info exists changed_insts([[$iterm getInst] getName])]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  incr changed_nets $changed
-}
-# With only the changed nets' wires destroyed, the detailed router took the
-# remaining wires in and stopped on broken connectivity of untouched nets
-# (checkConnectivity break). Every signal wire is therefore destroyed, the
-# global route's guides stay, and the router routes the tile again from them.
-set destroyed 0
-foreach net [$block getNets] {
-  incr destroyed [destroy_wire $net]
-}
-puts "eco: [array size changed_insts] cells added, moved or resized on $changed_nets nets; $destroyed wires routed again"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+# ---------------------------------------------------------------------------
+# Rounds
+# ---------------------------------------------------------------------------
 
+# A round repairs on the extracted wires of the last route, legalizes and
+# routes the tile again. The re-route moves wires and so timing once more
+# (-178 ps after repair read -236 ps after routing on the tile), so the
+# stage runs two rounds, the second on the wires of the first (ECO_ROUNDS sets
+# another count).
+set rounds 2
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set rounds $::env(ECO_ROUNDS)
+}
 set end_iter {}
 if {[info exists ::env(DROUTE_END_ITER)]} {
   set end_iter [list -droute_end_iter $::env(DROUTE_END_ITER)]
 }
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 {*}$end_iter -verbose 1
+
+for {set round 1} {$round <= $rounds} {incr round} {
+  array unset pins_before
+  array unset place_before
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins_before([$net getName]) [net_pins $net]
+  }
+  foreach inst [$block getInsts] {
+    set place_before([$inst getName]) "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+  }
+
+  read_extraction eco_before_$round
+  report_state "routed (round $round)"
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before_$round.txt
+
+  # Repair
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells */HB*xp67*]
+  repair_design
+  report_state "after repair_design"
+  # Setup on the worst paths first, bounded, then hold without taking setup
+  # slack (see cts.tcl)
+  repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 50
+  report_state "after setup repair"
+  repair_timing -hold -hold_margin 2 -max_buffer_percent 5
+  report_state "after hold repair"
+  detailed_placement
+  check_placement -verbose
+
+  # Cells added, moved, turned or resized
+  array unset changed_insts
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+    if {![info exists place_before($name)] || $place_before($name) ne $now} {
+      set changed_insts($name) 1
+    }
+  }
+
+  # Nets whose pins or cells changed, counted for the report
+  set changed_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[info exists changed_insts([[$iterm getInst] getName])]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    incr changed_nets $changed
+  }
+
+  # With only the changed nets' wires destroyed, the detailed router took
+  # the remaining wires in and stopped on broken connectivity of untouched
+  # nets (checkConnectivity break). Every signal wire is therefore
+  # destroyed, the global route's guides stay, and the router routes the
+  # tile again from them.
+  set destroyed 0
+  foreach net [$block getNets] {
+    incr destroyed [destroy_wire $net]
+  }
+  puts "eco: round $round, [array size changed_insts] cells added, moved or resized on $changed_nets nets; $destroyed wires routed again"
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco_$round.rpt
+  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 {*}$end_iter -verbose 1
+  file delete $out_dir/eco_before_$round.spef
+}
 
 save_stage eco
 
@@ -145,4 +157,7 @@ report_state "eco"
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/eco_setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $reports/eco_hold.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
-file delete $out_dir/eco_before.spef $out_dir/eco_after.spef
+set slew_pins [sta::max_slew_violation_count]
+set cap_pins  [sta::max_capacitance_violation_count]
+puts "eco: $slew_pins slew and $cap_pins capacitance violations on extracted wires after $rounds rounds"
+file delete $out_dir/eco_after.spef

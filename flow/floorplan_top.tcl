@@ -18,10 +18,12 @@ proc um {value} { return [expr {double($value) / $::dbu}] }
 # ---------------------------------------------------------------------------
 
 # Channels (um): west and east strips, gaps between tiles, the spine, and
-# the north and south strips. W = 4w + 3 gap + 2 side and H = 2h + spine +
+# the north and south strips. The gaps are as wide as the 8 um limit allows
+# once the tiles sit on the 0.432 um grid (7.8 um), since the centre gap
+# holds the scalar unit. W = 4w + 3 gap + 2 side and H = 2h + spine +
 # 2 strip, which is 2:1 when the tile is 4 um wider than tall.
-set side_strip  7.0
-set tile_gap    6.0
+set side_strip  4.3
+set tile_gap    7.7
 set spine       8.0
 set edge_strip  8.0
 
@@ -91,35 +93,14 @@ foreach tile $tiles index {0 1 2 3 4 5 6 7} {
   [$block findInst $tile] setPlacementStatus FIRM
 }
 
-# The tile view that the top reads has no M6 obstructions: the global
-# router merges a block's obstructions layer by layer, and with M6 in them
-# it closed M7 over every tile. The same M6 shapes, read from the tile's
-# integration view, stand here as obstructions of the top, so that both
-# routers see the reserved M6 tracks open and M7 free above them.
+# The tile view that the top reads has no M6 obstructions (see
+# tile_view.tcl). For the global router the same M6 shapes stand here as
+# obstructions of the top, so that it sees the reserved M6 tracks open and
+# M7 free above them. The detailed router gets them in the master instead.
 if {[info exists ::env(BLOCK_OBS_LEF)]} {
-  set m6_rects {}
-  set inside 0
-  set layer ""
-  set view [open $::env(BLOCK_OBS_LEF)]
-  while {[gets $view line] >= 0} {
-    set line [string trim $line]
-    if {$line eq "OBS"} {
-      set inside 1
-      continue
-    }
-    if {!$inside} continue
-    if {$line eq "END"} break
-    if {[regexp {^LAYER (\S+)} $line -> layer]} continue
-    if {$layer eq "M6" && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
-      lappend m6_rects [list $x0 $y0 $x1 $y1]
-    }
-  }
-  close $view
-  if {![llength $m6_rects]} {
-    error "no M6 obstruction in $::env(BLOCK_OBS_LEF)"
-  }
+  source flow/tile_view.tcl
+  set m6_rects [lef_obstructions $::env(BLOCK_OBS_LEF) M6]
   set m6_layer [[ord::get_db_tech] findLayer M6]
-  set dbu [$block getDbUnitsPerMicron]
   foreach tile $tiles {
     set inst [$block findInst $tile]
     set box  [$inst getBBox]

@@ -74,15 +74,18 @@ if {![info exists ::env(SKIP_GROUTE_REPAIR)]} {
   estimate_parasitics -global_routing
   unset_dont_use [get_lib_cells */HB*xp67*]
   repair_design
-  # A level may leave setup to the routed database (GROUTE_SETUP_REPAIR=0):
-  # on the tile this repair printed its first row and no second in 25
-  # minutes. SKIP_SETUP_REPAIR skips it here and after the tree.
+  # Setup repair is bounded: with -repair_tns 100 -max_passes 100 it printed
+  # its first row on the tile and no second in 25 minutes; with 20 and 50 it
+  # took a copy of the tile's global route from -508.6 to -118.3 ps in
+  # minutes, so that detailed route starts with timing nearly met.
+  # A level may leave setup to the routed database (GROUTE_SETUP_REPAIR=0).
+  # SKIP_SETUP_REPAIR skips it here and after the tree.
   set setup_repair [expr {![info exists ::env(SKIP_SETUP_REPAIR)]}]
   if {[info exists ::env(GROUTE_SETUP_REPAIR)] && !$::env(GROUTE_SETUP_REPAIR)} {
     set setup_repair 0
   }
   if {$setup_repair} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
+    repair_timing -setup -setup_margin 5 -repair_tns 20 -max_passes 50
   }
   # Hold repair may not take setup slack (see cts.tcl)
   repair_timing -hold -hold_margin 5 -max_buffer_percent 30

@@ -11,6 +11,12 @@ file mkdir $reports
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+# The top routes over the tile's own M6 obstructions (see tile_view.tcl)
+if {[info exists ::env(BLOCK_OBS_LEF)]} {
+  source flow/tile_view.tcl
+  add_master_obstructions solver_tile $::env(BLOCK_OBS_LEF) M6
+}
+
 # A route that does not converge can be ended after a given number of
 # iterations (DROUTE_END_ITER); its remaining violations stay in the report
 set end_iter {}

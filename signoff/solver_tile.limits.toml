@@ -38,3 +38,9 @@ uncertainty_ns = [0.008, 0.035]
 figure = "block_lane_cycles"
 value  = "bench_block_cycles * bench_lanes"
 max    = 36
+
+# outline at 56% utilization, set at RTL freeze: 10,949 um2 of routed
+# cells over 0.56, plus 9,129 um2 of SRAMs and the die margin
+[[goal]]
+figure = "die_area_um2"
+max    = 28750
