@@ -83,25 +83,56 @@ flat-netlists:
 	  echo "wrote $(CHECKS)/$${level}_placed.v"; \
 	done
 
+# Flat timing reads what sign-off timed: the netlist that each level's run
+# exported from the flow's final database, and its SPEF of each corner. The
+# flow's own final.v also holds the fill and tap cells, and its final.spef
+# is the same extraction. Each file is passed to the script by name, so a
+# netlist or SPEF given on make's command line cannot replace sign-off's.
+# The SPEF names hold the shell's corner, which each recipe sets.
+FLAT_LEVELS   := solver_tile solver_top
+flat_netlist   = $(SIGNOFF_OUT)/$(1)/layout/final.v
+flat_spef      = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+FLAT_FILES    := $(foreach level,$(FLAT_LEVELS),$(BUILD)/$(level)/final.odb $(SIGNOFF_OUT)/$(level)/layout/final.odb \
+                   $(call flat_netlist,$(level)) $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(level),$(corner))))
+
 ifeq ($(PLACEMENT_ONLY),1)
 FLAT_INPUTS   := SIGNOFF_DIR=$(SIGNOFF_OUT) TOP_NETLIST=$(CHECKS)/solver_top_placed.v \
                  TILE_NETLIST=$(CHECKS)/solver_tile_placed.v
 FLAT_ENV      := $(FLAT_INPUTS) PLACEMENT_ONLY=1
 FLAT_NETLISTS := flat-netlists
+FLAT_SOURCES  :=
 else
-FLAT_INPUTS   := SIGNOFF_DIR=$(SIGNOFF_OUT)
-FLAT_ENV      := $(FLAT_INPUTS)
+FLAT_INPUTS   := SIGNOFF_DIR=$(SIGNOFF_OUT) \
+                 TOP_NETLIST=$(call flat_netlist,solver_top) TILE_NETLIST=$(call flat_netlist,solver_tile) \
+                 TOP_SPEF=$(call flat_spef,solver_top,$$corner) TILE_SPEF=$(call flat_spef,solver_tile,$$corner)
+FLAT_ENV      := $(FLAT_INPUTS) PLACEMENT_ONLY=0
 FLAT_NETLISTS :=
+FLAT_SOURCES  := flat-sources
 endif
 FLAT_STA = $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
 
+# Sign-off's files of both levels, and its layout copy equal to the flow's
+# final database, so that its netlists and SPEF are of the layout in build
+.PHONY: flat-sources
+flat-sources:
+	@status=0; \
+	for file in $(FLAT_FILES); do \
+	  test -f $$file || { echo "FAIL  input          no file $$file"; status=1; }; \
+	done; \
+	for level in $(FLAT_LEVELS); do \
+	  test -f $(SIGNOFF_OUT)/$$level/layout/final.odb -a -f $(BUILD)/$$level/final.odb || continue; \
+	  cmp -s $(SIGNOFF_OUT)/$$level/layout/final.odb $(BUILD)/$$level/final.odb \
+	    || { echo "FAIL  input          $(SIGNOFF_OUT)/$$level is not the sign-off of $(BUILD)/$$level/final.odb"; status=1; }; \
+	done; \
+	exit $$status
+
 # One session per corner
-flat-timing: $(FLAT_NETLISTS)
+flat-timing: $(FLAT_NETLISTS) $(FLAT_SOURCES)
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  $(FLAT_ENV) CORNER=$$corner $(FLAT_STA) > $(CHECKS)/flat_$$corner.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|NOTE)  |^      |^flat_timing " $(CHECKS)/flat_$$corner.log \
+	  grep -E "^(PASS|FAIL|NOTE)  |^      \S+ earliest |^flat_timing " $(CHECKS)/flat_$$corner.log \
 	    || { tail -5 $(CHECKS)/flat_$$corner.log; status=1; }; \
 	done; \
 	exit $$status
@@ -112,13 +143,15 @@ FLAT_SELFTEST := $(CHECKS)/flat_selftest
 
 flat-timing-selftest: $(FLAT_NETLISTS)
 	@mkdir -p $(FLAT_SELFTEST)
-	@if $(FLAT_INPUTS) PLACEMENT_ONLY=0 TILE_SPEF=$(FLAT_SELFTEST)/missing.spef CORNER=SS \
+	@corner=SS; \
+	if $(FLAT_INPUTS) PLACEMENT_ONLY=0 TILE_SPEF=$(FLAT_SELFTEST)/missing.spef CORNER=SS \
 	    $(FLAT_STA) > $(FLAT_SELFTEST)/missing.log 2>&1; then \
 	  echo "flat_timing passed without a tile SPEF"; exit 1; \
 	fi; \
 	grep "^FAIL  parasitics" $(FLAT_SELFTEST)/missing.log \
 	  || { tail -5 $(FLAT_SELFTEST)/missing.log; echo "flat_timing failed for another reason"; exit 1; }
-	@if $(FLAT_ENV) CORNER=SS LIMITS="setup_ps 1176 skew_ps 0" \
+	@corner=SS; \
+	if $(FLAT_ENV) CORNER=SS LIMITS="setup_ps 1176 skew_ps 0" \
 	    $(FLAT_STA) > $(FLAT_SELFTEST)/tight.log 2>&1; then \
 	  echo "flat_timing passed with limits no layout meets"; exit 1; \
 	fi; \

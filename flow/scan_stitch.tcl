@@ -368,10 +368,56 @@ if {$design eq "solver_tile"} {
     }
   }
 
+  # Chain ends
+  # Chains 0 to 31 end on a core register beside their scan_out port, so
+  # that the port is timed from that register and not from inside a tile
+  # across the die. Single registers are paired with ports nearest first,
+  # and they leave the pool before the tiles share it out.
+  set pairs {}
+  set index 0
+  foreach unit [domain_units clk_core] {
+    lassign $unit x y names
+    if {[llength $names] == 1} {
+      for {set chain 0} {$chain < 32} {incr chain} {
+        lassign [port_place scan_out\[$chain\]] port_x port_y
+        lappend pairs [list [expr {abs($x - $port_x) + abs($y - $port_y)}] $index $chain]
+      }
+    }
+    incr index
+  }
+  set chain_end [dict create]
+  set end_units [dict create]
+  foreach entry [lsort -integer -index 0 $pairs] {
+    lassign $entry distance index chain
+    if {[dict exists $chain_end $chain] || [dict exists $end_units $index]} {
+      continue
+    }
+    set name [lindex [lindex [domain_units clk_core] $index] 2 0]
+    dict set chain_end $chain $name
+    dict set end_units $index $chain
+    puts [format "chain %2d ends on %s, %.2f um from scan_out\[%d\]" \
+      $chain $name [expr {double($distance) / [$block getDbUnitsPerMicron]}] $chain]
+    if {[dict size $chain_end] == 32} {
+      break
+    }
+  }
+  for {set chain 0} {$chain < 32} {incr chain} {
+    if {![dict exists $chain_end $chain]} {
+      problem "no core register left to end chain $chain"
+    }
+  }
+
   # Top core flops go to the nearest tile that still has room. Each tile
   # takes an eighth of them and one more at most, which keeps the 32 chains
   # close in length.
-  set core_units [domain_units clk_core]
+  set core_units {}
+  set index 0
+  foreach unit [domain_units clk_core] {
+    if {![dict exists $end_units $index]} {
+      lappend core_units $unit
+    }
+    incr index
+  }
   set capacity [expr {([unit_count $core_units] + 7) / 8 + 1}]
   set distances {}
   set index 0
@@ -532,6 +578,78 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Port buffers and chain ends of the top
+# ---------------------------------------------------------------------------
+
+if {$design ne "solver_tile"} {
+  # Buffer origin beside a pin, in um: the pin's row at the nearer core edge,
+  # one buffer width further in for each buffer already put in that row. The
+  # clock tree stage legalizes them with the rest.
+  set row_fill [dict create]
+  proc beside_pin {bterm width} {
+    set core [$::block getCoreArea]
+    set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
+    lassign [center $bterm] x y
+    set row [expr {max(0, ($y - [$core yMin]) / $row_height)}]
+    set east [expr {2 * $x > [$core xMin] + [$core xMax]}]
+    set key "$row $east"
+    set count 0
+    if {[dict exists $::row_fill $key]} {
+      set count [dict get $::row_fill $key]
+    }
+    dict set ::row_fill $key [expr {$count + 1}]
+    set origin_x [expr {$east ? [$core xMax] - ($count + 1) * $width : [$core xMin] + $count * $width}]
+    set origin_y [expr {[$core yMin] + $row * $row_height}]
+    set dbu [$::block getDbUnitsPerMicron]
+    return [list [expr {double($origin_x) / $dbu}] [expr {double($origin_y) / $dbu}]]
+  }
+
+  suppress_message STA 1212
+  read_timing
+  set port_buffer BUFx2_ASAP7_75t_R
+  set port_buffer_width [[[ord::get_db] findMaster $port_buffer] getWidth]
+
+  # Every output port is driven by a buffer of its own beside its pin
+  set output_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell $port_buffer \
+      -location [beside_pin $bterm $port_buffer_width] \
+      -buffer_name port_out_buffer_ -net_name port_out_net_
+    incr output_buffers
+  }
+  puts "output ports buffered: $output_buffers"
+
+  # The scan enable port meets one buffer, and repair in the later stages
+  # builds the tree behind it
+  set enable [$block findBTerm scan_en]
+  set loads [[$enable getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    insert_buffer -net [[$enable getNet] getName] -buffer_cell $port_buffer \
+      -location [beside_pin $enable $port_buffer_width] \
+      -buffer_name port_in_buffer_ -net_name port_in_net_
+    puts "scan_en buffered"
+  }
+
+  # The chain end register takes the net between the tile and the port
+  # buffer, and the port buffer takes the register's output
+  dict for {chain name} $chain_end {
+    set buffer [[driver [port_net scan_out\[$chain\]]] getInst]
+    set input  [lindex [signal_inputs $buffer] 0]
+    set tile_net [$input getNet]
+    set register [$block findInst $name]
+    $input disconnect
+    $input connect [output_net $register]
+    set si [$register findITerm SI]
+    $si disconnect
+    $si connect $tile_net
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Check by tracing back from every scan_out port
 # ---------------------------------------------------------------------------
 
@@ -544,6 +662,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [port_net scan_out\[$chain\]]
   set walk {}
   set through ""
+  set after_tile 0
   set complete 0
   for {set step 0} {$step < 1000000 && $net ne "NULL"} {incr step} {
     set source [through_buffers $net]
@@ -560,6 +679,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         break
       }
       set through "[$inst getName]/$c"
+      set after_tile [llength $walk]
       set net [[$inst findITerm scan_in\[$c\]] getNet]
       continue
     }
@@ -579,6 +699,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$through ne $expected} {
       problem "chain $chain passes through '$through', not $expected"
     }
+    # Exactly the planned register between the tile and the port
+    set end ""
+    if {[dict exists $chain_end $chain]} {
+      set end [dict get $chain_end $chain]
+    }
+    set tail [lrange $walk [expr {[llength $walk] - $after_tile}] end]
+    if {$tail ne [list $end]} {
+      problem "chain $chain ends on [llength $tail] registers after the tile ([join $tail ", "]), not on $end alone"
+    }
+  }
+  if {$design eq "solver_top" && $chain == 32 && $through ne ""} {
+    problem "chain 32 passes through $through"
   }
   set chain_domains {}
   foreach name $walk {
@@ -639,6 +771,45 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 foreach name $flops {
   if {![dict exists $seen $name]} {
     problem "scan flop left unstitched: $name"
+  }
+}
+
+# Every output port hangs on a buffer of its own, and scan_en meets one
+# buffer, each within reach of its pin
+if {$design ne "solver_tile"} {
+  set reach_um 10
+  foreach bterm [$block getBTerms] {
+    set net  [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set pins [$net getITerms]
+      if {[llength $pins] != 1 || [llength [$net getBTerms]] != 1 || [[lindex $pins 0] getIoType] ne "OUTPUT"} {
+        problem "$name is not driven by a buffer of its own"
+        continue
+      }
+    } elseif {$name eq "scan_en"} {
+      set pins [$net getITerms]
+      if {[llength $pins] != 1} {
+        problem "scan_en meets [llength $pins] pins, not one buffer"
+        continue
+      }
+    } else {
+      continue
+    }
+    set buffer [[lindex $pins 0] getInst]
+    if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+      problem "$name meets [$buffer getName] ([[$buffer getMaster] getName]), not a buffer"
+      continue
+    }
+    lassign [center $bterm] pin_x pin_y
+    lassign [center $buffer] buffer_x buffer_y
+    set distance [expr {double(abs($pin_x - $buffer_x) + abs($pin_y - $buffer_y)) / [$block getDbUnitsPerMicron]}]
+    if {$distance > $reach_um} {
+      problem [format "%s buffer %s is %.1f um from the pin" $name [$buffer getName] $distance]
+    }
   }
 }
 

@@ -311,24 +311,40 @@ foreach {kind key} {signal SIGNAL_LAYERS clock CLOCK_LAYERS} {
   }
 }
 
+# Wire layers come from the path encoding. A path names its layer and each
+# via moves it to the via's far side, so a via that lands above the top
+# layer counts too. One decoder serves every net, as in the layout check,
+# because deleting decoders corrupted the heap.
 set top_level [[$tech findLayer $target($level,top_layer)] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set routed 0
 set high 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [odb::getWireShapes $wire] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  incr routed
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} break
+    if {$op ni [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                  $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} continue
+    if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
+      if {$high < 5} {
+        puts "      [$net getName] on [[$decoder getLayer] getName]"
+      }
       incr high
       break
     }
   }
 }
 if {$high} {
-  fail layers "$high signal nets above $target($level,top_layer)"
+  fail layers "$high of $routed routed signal nets above $target($level,top_layer)"
+} elseif {$routed} {
+  pass layers "no signal wire above $target($level,top_layer) on $routed routed nets"
 } else {
-  pass layers "no signal wire above $target($level,top_layer)"
+  note layers "not routed yet: no signal net has a wire"
 }
 
 lassign $target($level,reserved) layer_name period
