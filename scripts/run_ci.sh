@@ -42,6 +42,7 @@ step fma_lane   make -f tests/fma/Makefile
 step invert_seq make -f tests/invert/Makefile
 step crossing   make -f tests/cdc/Makefile
 step tile       make -f tests/tile/Makefile
+step block_product make -f tests/unit/Makefile
 step model      python3 -m model.check_model
 
 # read-modify-write and broadcast bounds, each with its self-test

@@ -33,7 +33,7 @@ test: $(BUILD)/rtl/cdc_tb $(BUILD)/model/cdc_tb
 	for run in $(addprefix rtl:,$(SEEDS)) $(addprefix model:,$(MODEL_SEEDS)); do \
 	  build=$${run%%:*}; seed=$${run##*:}; \
 	  echo "$$build seed $$seed"; \
-	  if $(BUILD)/$$build/cdc_tb +verilator+seed+$$seed +verilator+rand+reset+2; then \
+	  if $(BUILD)/$$build/cdc_tb +verilator+seed+$$seed +verilator+rand+reset+2 $(PLUSARGS); then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); \

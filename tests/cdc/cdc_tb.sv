@@ -11,7 +11,6 @@ module cdc_tb;
   localparam int MAX_BEATS = 1 << 18;
   localparam int MAX_UNFREEZES = 4096;
   localparam int COMPLETE_TIMEOUT = 200;
-  localparam int REPORT_LIMIT = 20;
 
   typedef enum int {
     CORE_ALONE,
@@ -97,10 +96,11 @@ module cdc_tb;
   // ---------------------------------------------------------------------------
 
   int errors = 0;
+  int report_limit = 20;
 
   task automatic fail(string message);
     errors++;
-    if (errors <= REPORT_LIMIT) begin
+    if (errors <= report_limit) begin
       $display("FAIL at %0t ps: %s", $time, message);
     end
   endtask
@@ -315,7 +315,16 @@ module cdc_tb;
   longint map_asserted = 0;
   longint core_request_worst = 0;
   longint map_request_worst = 0;
-  longint return_worst = 0;
+  longint core_return_worst = 0;
+  longint map_return_worst = 0;
+
+  // Bounds of Output Clock Crossing, section 5, with the crossing delay D
+  // at one clk_core period. The map return half is the sum of steps 5 to 7
+  // of the map reset table.
+  longint core_request_bound;
+  longint map_request_bound;
+  longint core_return_bound;
+  longint map_return_bound;
 
   bit     core_measuring = 1'b0;
   bit     map_measuring = 1'b0;
@@ -336,6 +345,9 @@ module cdc_tb;
       if (single_reset && $time - core_asserted > core_request_worst) begin
         core_request_worst = $time - core_asserted;
       end
+      if (single_reset && $time - core_asserted > core_request_bound) begin
+        fail($sformatf("core request half %0d ps, bound %0d ps", $time - core_asserted, core_request_bound));
+      end
     end
   end
 
@@ -344,6 +356,102 @@ module cdc_tb;
       map_measuring = 1'b0;
       if (single_reset && $time - map_asserted > map_request_worst) begin
         map_request_worst = $time - map_asserted;
+      end
+      if (single_reset && $time - map_asserted > map_request_bound) begin
+        fail($sformatf("map request half %0d ps, bound %0d ps", $time - map_asserted, map_request_bound));
+      end
+    end
+  end
+
+  // Every reset of one side is at least the minimum length, which covers
+  // the request half, so both pointers are clear at the release.
+  always @(posedge rst_core_n) begin
+    if (single_reset && core_measuring) begin
+      fail("core reset released before its request half completed");
+    end
+  end
+
+  always @(posedge rst_map_n) begin
+    if (single_reset && map_measuring) begin
+      fail("map reset released before its request half completed");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Handshake order
+  // ---------------------------------------------------------------------------
+
+  // Values are sampled ahead of each edge. A flag that follows a pointer
+  // clear is first seen high, or first seen low for a request, with the own
+  // pointer at zero in this sample and the two before it, which is a launch
+  // at least two edges after the clear. A side leaves its freeze only with
+  // the other side's request and acknowledgement seen low.
+  logic [2:0] write_zero_history = '0;
+  logic [2:0] read_zero_history = '0;
+  bit         core_acknowledge_previous = 1'b0;
+  bit         core_request_previous = 1'b0;
+  bit         map_acknowledge_previous = 1'b0;
+  bit         map_request_previous = 1'b0;
+  bit         core_frozen_previous = 1'b1;
+  bit         map_frozen_previous = 1'b1;
+  bit         order_armed = 1'b0;
+
+  always @(posedge clk_core) begin
+    write_zero_history = {write_zero_history[1:0], fifo.write_gray == 4'd0};
+    if (order_armed) begin
+      if (fifo.core_acknowledge && !core_acknowledge_previous && write_zero_history != 3'b111) begin
+        fail("core_acknowledge raised less than two clk_core edges after the write pointer clear");
+      end
+      if (!fifo.core_request && core_request_previous && write_zero_history != 3'b111) begin
+        fail("core_request dropped less than two clk_core edges after the write pointer clear");
+      end
+      if (!fifo.core_frozen && core_frozen_previous
+          && (fifo.map_acknowledge_synced || fifo.map_request_synced)) begin
+        fail("core side unfroze while it still saw a map flag");
+      end
+    end
+    core_acknowledge_previous = fifo.core_acknowledge;
+    core_request_previous = fifo.core_request;
+    core_frozen_previous = fifo.core_frozen;
+  end
+
+  always @(posedge clk_map) begin
+    read_zero_history = {read_zero_history[1:0], fifo.read_gray == 4'd0};
+    if (order_armed) begin
+      if (fifo.map_acknowledge && !map_acknowledge_previous && read_zero_history != 3'b111) begin
+        fail("map_acknowledge raised less than two clk_map edges after the read pointer clear");
+      end
+      if (!fifo.map_request && map_request_previous && read_zero_history != 3'b111) begin
+        fail("map_request dropped less than two clk_map edges after the read pointer clear");
+      end
+      if (!fifo.map_frozen && map_frozen_previous
+          && (fifo.core_acknowledge_synced || fifo.core_request_synced)) begin
+        fail("map side unfroze while it still saw a core flag");
+      end
+    end
+    map_acknowledge_previous = fifo.map_acknowledge;
+    map_request_previous = fifo.map_request;
+    map_frozen_previous = fifo.map_frozen;
+  end
+
+  // After rst_core_n falls the map side reads for at most six clk_map
+  // cycles before it freezes.
+  int core_fall_edges = 0;
+  bit core_fall_watch = 1'b0;
+
+  always @(negedge rst_core_n) begin
+    core_fall_edges = 0;
+    core_fall_watch = 1'b1;
+  end
+
+  always @(posedge clk_map) begin
+    if (core_fall_watch) begin
+      core_fall_edges++;
+      if (fifo.map_frozen) begin
+        core_fall_watch = 1'b0;
+      end else if (core_fall_edges > 6 && fifo.read) begin
+        fail($sformatf("map side read at clk_map edge %0d after rst_core_n fell", core_fall_edges));
+        core_fall_watch = 1'b0;
       end
     end
   end
@@ -381,7 +489,7 @@ module cdc_tb;
     return rst_core_n && rst_map_n && core_side_ready && !fifo.core_frozen && !fifo.map_frozen;
   endfunction
 
-  task automatic wait_settled(string what);
+  task automatic wait_settled(string what, mode_type mode);
     int cycles;
     longint released;
 
@@ -396,8 +504,20 @@ module cdc_tb;
     end
     if (!settled()) begin
       fail($sformatf("handshake after %s did not complete", what));
-    end else if (single_reset && $time - released > return_worst) begin
-      return_worst = $time - released;
+    end else if (mode == CORE_ALONE) begin
+      if ($time - released > core_return_worst) begin
+        core_return_worst = $time - released;
+      end
+      if ($time - released > core_return_bound) begin
+        fail($sformatf("core return half %0d ps, bound %0d ps", $time - released, core_return_bound));
+      end
+    end else if (mode == MAP_ALONE) begin
+      if ($time - released > map_return_worst) begin
+        map_return_worst = $time - released;
+      end
+      if ($time - released > map_return_bound) begin
+        fail($sformatf("map return half %0d ps, bound %0d ps", $time - released, map_return_bound));
+      end
     end
   endtask
 
@@ -405,6 +525,11 @@ module cdc_tb;
   // Trials
   // ---------------------------------------------------------------------------
 
+  // Most beats lost in one trial, Clock Crossing section 4. Two resets
+  // in one trial may lose the beats of both.
+  int loss_limit [MODE_COUNT] = '{8, 10, 10, 20, 20};
+
+  int unsigned mode_loss_worst [MODE_COUNT] = '{0, 0, 0, 0, 0};
   int unsigned trials = 0;
   int unsigned writes_at_reset = 0;
   int unsigned offers_held = 0;
@@ -492,7 +617,7 @@ module cdc_tb;
       end
     endcase
 
-    wait_settled($sformatf("mode %0d step %0d", mode, step));
+    wait_settled($sformatf("mode %0d step %0d", mode, step), mode);
 
     // first beat after the handshake
     @(posedge clk_core);
@@ -519,6 +644,13 @@ module cdc_tb;
     if (lost_beats != lost_before) begin
       trials_with_loss++;
     end
+    if (lost_beats - lost_before > mode_loss_worst[mode]) begin
+      mode_loss_worst[mode] = lost_beats - lost_before;
+    end
+    if (lost_beats - lost_before > loss_limit[mode]) begin
+      fail($sformatf("%0d beats lost in one trial of mode %0d, limit %0d (step %0d)",
+                     lost_beats - lost_before, mode, loss_limit[mode], step));
+    end
     trials++;
   endtask
 
@@ -527,12 +659,29 @@ module cdc_tb;
   // ---------------------------------------------------------------------------
 
   initial begin
+    int limit;
+
+    if ($value$plusargs("report=%d", report_limit)) begin
+      $display("cdc_tb: up to %0d failures reported", report_limit);
+    end
+
+    // A lower loss limit on purpose, to see the loss check fail
+    if ($value$plusargs("loss_limit=%d", limit)) begin
+      for (int mode = 0; mode < MODE_COUNT; mode++) begin
+        loss_limit[mode] = limit;
+      end
+      $display("cdc_tb: loss limit %0d in every mode", limit);
+    end
     core_half = 588 + $urandom_range(0, 12) - 6;
     map_half = 1000 + $urandom_range(0, 20) - 10;
     core_period = 2 * core_half;
     map_period = 2 * map_half;
     map_phase = $urandom_range(0, map_period - 1);
     $display("cdc_tb: clk_core %0d ps, clk_map %0d ps, phase %0d ps", core_period, map_period, map_phase);
+    core_request_bound = 9 * core_period + 6 * map_period;
+    map_request_bound = 7 * map_period + 8 * core_period;
+    core_return_bound = 10 * core_period + 4 * map_period;
+    map_return_bound = 8 * map_period + 7 * core_period;
 
     fork
       forever #(core_half) clk_core = ~clk_core;
@@ -549,7 +698,8 @@ module cdc_tb;
       pulse_core(CORE_MINIMUM);
       pulse_map(MAP_MINIMUM);
     join
-    wait_settled("power-up");
+    wait_settled("power-up", BOTH_TOGETHER);
+    order_armed = 1'b1;
 
     for (int mode = 0; mode < MODE_COUNT; mode++) begin
       for (int longer = 0; longer < 2; longer++) begin
@@ -562,8 +712,13 @@ module cdc_tb;
     $display("cdc_tb: %0d trials, %0d beats written, %0d received, %0d lost in %0d trials, longest run %0d",
              trials, accepted_count, received_beats, lost_beats, trials_with_loss, longest_loss);
     $display("cdc_tb: %0d resets during a write, %0d with a held map_ offer", writes_at_reset, offers_held);
-    $display("cdc_tb: single resets, worst request half %0d ps (core), %0d ps (map), release to ready %0d ps",
-             core_request_worst, map_request_worst, return_worst);
+    $display("cdc_tb: single resets, worst request half %0d ps (core), %0d ps (map), release to ready %0d ps (core), %0d ps (map)",
+             core_request_worst, map_request_worst, core_return_worst, map_return_worst);
+    $display("cdc_tb: bounds, request half %0d ps (core), %0d ps (map), release to ready %0d ps (core), %0d ps (map)",
+             core_request_bound, map_request_bound, core_return_bound, map_return_bound);
+    $display("cdc_tb: most beats lost in one trial, core %0d, map %0d, both %0d, staggered %0d, repeated %0d",
+             mode_loss_worst[CORE_ALONE], mode_loss_worst[MAP_ALONE], mode_loss_worst[BOTH_TOGETHER],
+             mode_loss_worst[BOTH_STAGGERED], mode_loss_worst[REPEATED]);
     if (errors != 0) begin
       $display("cdc_tb: FAILED with %0d errors", errors);
       $fatal(1, "cdc_tb failed");

@@ -7,6 +7,7 @@ TEST   := $(ROOT)/tests/tile
 BUILD  := $(ROOT)/build/tile
 PYTHON ?= python3
 LANES  ?= 2
+JOBS   ?= 2
 
 RTL := $(ROOT)/rtl/solver_tile.sv $(ROOT)/rtl/tile_seq.sv $(ROOT)/rtl/contrib_rx.sv \
        $(ROOT)/rtl/bcast_rx.sv $(ROOT)/rtl/result_tx.sv $(ROOT)/rtl/accumulate_forward.sv \
@@ -24,17 +25,34 @@ MODELS := $(ROOT)/tests/models/fakeram_256x64.sv $(ROOT)/tests/models/fakeram_25
 RUNS  := small:0,5 directed:0,7 partial:3 curvature:2 zero_gradient:1 nan_drops:6 workload:0
 STALL ?= 20
 
+# Directed history traces, sent without random stalls so that their gaps
+# land where they are placed
+HISTORY_TILES := 0 5
+
 BENCH := $(BUILD)/obj_$(LANES)/solver_tile_tb
 
-.PHONY: test bench traces elaborate cells clean
+.PHONY: test cases history bench traces elaborate cells clean
 
-test: traces $(BENCH)
+test: cases history
+
+cases: traces $(BENCH)
 	@failed=0; \
 	ls $(BUILD)/traces/*.hex > /dev/null || exit 1; \
 	for trace in $(BUILD)/traces/*.hex; do \
 	  echo "== $$(basename $$trace)"; \
 	  tile=$$(basename $$trace .hex | sed 's/.*_tile//'); \
 	  $(BENCH) +trace=$$trace +tile=$$tile +stall=$(STALL) +seed=1 || failed=1; \
+	done; \
+	exit $$failed
+
+history: $(BENCH) | $(BUILD)
+	rm -rf $(BUILD)/history
+	$(PYTHON) $(TEST)/make_history.py --out $(BUILD)/history $(HISTORY_TILES)
+	@failed=0; \
+	for tile in $(HISTORY_TILES); do \
+	  echo "== history_tile$$tile"; \
+	  $(BENCH) +trace=$(BUILD)/history/history_tile$$tile.hex +tile=$$tile +stall=0 +seed=1 \
+	    +cover=history || failed=1; \
 	done; \
 	exit $$failed
 
@@ -46,7 +64,7 @@ traces: | $(BUILD)
 
 $(BENCH): $(RTL) $(MODELS) $(TEST)/solver_tile_tb.sv | $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --build-jobs 4 -O2 --top-module solver_tile_tb -GLANES=$(LANES) \
+	  --build-jobs $(JOBS) -O2 --top-module solver_tile_tb -GLANES=$(LANES) \
 	  -Mdir $(BUILD)/obj_$(LANES) -o solver_tile_tb $(RTL) $(MODELS) $(TEST)/solver_tile_tb.sv
 
 # Elaboration alone in Yosys, macros and the clock gate cell as black boxes

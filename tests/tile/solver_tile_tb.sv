@@ -13,6 +13,8 @@ module solver_tile_tb;
   localparam logic [3:0] ITEM_CONTRIBUTION = 4'h1;
   localparam logic [3:0] ITEM_BROADCAST = 4'h2;
   localparam logic [3:0] ITEM_RESULT = 4'h3;
+  localparam logic [3:0] ITEM_GAP = 4'h4;
+  localparam logic [3:0] ITEM_RESET = 4'h5;
   localparam logic [3:0] ITEM_END = 4'hF;
 
   localparam logic [1:0] KIND_COMMAND = 2'd2;
@@ -74,6 +76,8 @@ module solver_tile_tb;
   int           tile_number;
   int           stall_percent;
   int           seed;
+  int           gap_cycles;
+  string        cover_name;
   longint       cycle;
 
   logic [73:0]  expected [$];
@@ -162,6 +166,39 @@ module solver_tile_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // History coverage
+  // ---------------------------------------------------------------------------
+
+  // Counted inside contrib_rx, so that a directed trace shows it reaches
+  // its cases: a first update with every history entry empty, and an empty
+  // entry 1 whose bank and address match a valid entry 3 or 4.
+  int resets;
+  int empty_history_starts;
+  int stale_result_matches;
+  int stale_write_matches;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.contributions.issuing.valid && dut.contributions.issuing.bank == 3'd0
+          && dut.contributions.issuing.address == 8'd0
+          && !dut.contributions.history[1].valid && !dut.contributions.history[2].valid
+          && !dut.contributions.history[3].valid && !dut.contributions.history[4].valid) begin
+        empty_history_starts++;
+      end
+      if (!dut.contributions.history[1].valid && dut.contributions.history[3].valid
+          && dut.contributions.history[3].bank == dut.contributions.history[1].bank
+          && dut.contributions.history[3].address == dut.contributions.history[1].address) begin
+        stale_result_matches++;
+      end
+      if (!dut.contributions.history[1].valid && dut.contributions.history[4].valid
+          && dut.contributions.history[4].bank == dut.contributions.history[1].bank
+          && dut.contributions.history[4].address == dut.contributions.history[1].address) begin
+        stale_write_matches++;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Stimulus
   // ---------------------------------------------------------------------------
 
@@ -180,6 +217,8 @@ module solver_tile_tb;
 
   task automatic send_beat(input logic last, input logic [127:0] data);
     int waited;
+    repeat (gap_cycles) @(posedge clk);
+    gap_cycles = 0;
     while ($urandom_range(99) < stall_percent) begin
       @(posedge clk);
     end
@@ -218,6 +257,26 @@ module solver_tile_tb;
     bcast_valid <= 1'b0;
   endtask
 
+  // Every earlier word is popped and answered before the reset, so the
+  // bench holds all eight credits again after it.
+  task automatic hold_reset(input int cycles);
+    int waited;
+    wait_results();
+    waited = 0;
+    while (credits != 8) begin
+      @(posedge clk);
+      waited++;
+      if (waited > TIMEOUT) begin
+        $fatal(1, "credits not returned before a reset");
+      end
+    end
+    rst_n <= 1'b0;
+    repeat (cycles) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (2) @(posedge clk);
+    resets++;
+  endtask
+
   initial begin
     int         count;
     logic [3:0] previous;
@@ -235,6 +294,11 @@ module solver_tile_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
+    if (!$value$plusargs("cover=%s", cover_name)) begin
+      cover_name = "";
+    end
+    gap_cycles = 0;
+    resets = 0;
     tile_id = 3'(tile_number);
     cycle = 0;
     credits = 8;
@@ -276,11 +340,19 @@ module solver_tile_tb;
           expected.push_back(items[n][73:0]);
           sent_results++;
         end
+        ITEM_GAP: begin
+          gap_cycles = int'(items[n][15:0]);
+        end
+        ITEM_RESET: begin
+          hold_reset(int'(items[n][15:0]));
+        end
         default: begin
           $fatal(1, "bad trace item %0d", n);
         end
       endcase
-      previous = item_type;
+      if (item_type != ITEM_GAP) begin
+        previous = item_type;
+      end
       count++;
     end
 
@@ -301,6 +373,17 @@ module solver_tile_tb;
     end
     $display("tile %0d: %0d items, %0d results, %0d mismatches, %0d cycles",
              tile_number, count, received, mismatches, cycle);
+    if (cover_name == "history") begin
+      $display("COVER resets %0d, first updates on an empty history %0d", resets, empty_history_starts);
+      $display("COVER empty entry 1 beside a match in entry 3 %0d, in entry 4 %0d",
+               stale_result_matches, stale_write_matches);
+      if (resets == 0 || empty_history_starts == 0 || stale_result_matches == 0 || stale_write_matches == 0) begin
+        $display("0 passed, 1 failed");
+        $fatal(1, "history cases not reached");
+      end
+    end else if (cover_name != "") begin
+      $fatal(1, "unknown +cover=%s", cover_name);
+    end
     if (mismatches != 0 || received != sent_results) begin
       $display("0 passed, 1 failed");
       $fatal(1, "tile trace mismatch");
