@@ -60,6 +60,8 @@ module solver_top_tb;
   // cycles before the reset reaches it, all in order.
   localparam int     OLD_BEATS_AFTER_CORE_RESET = 7;
   localparam int     CG_CYCLE_LIMIT    = 3360;
+  localparam int     BLOCK_LANE_CYCLES = 36;
+  localparam int     MAP_RESET_LOST_LIMIT = 10;
   localparam longint RUN_CYCLE_LIMIT   = 3_000_000;
   localparam int     NO_LIMIT          = 32'h7FFF_FFFF;
 
@@ -68,6 +70,13 @@ module solver_top_tb;
   // both clocks.
   localparam int SWEEP_ROUNDS  = 6;
   localparam int SWEEP_STEP_PS = 450;
+
+  // The map output register, the eight FIFO entries and the packer register
+  // hold ten beats. A stall that starts ten beats before the DECISION leaves
+  // the last SOLVED beat in the packer while the engine clears and then
+  // writes the DECISION, and it lasts longer than the clear.
+  localparam int DECISION_STALL_BEATS  = 10;
+  localparam int DECISION_STALL_CYCLES = 400;
 
   localparam int KIND_CORE = 0;
   localparam int KIND_MAP  = 1;
@@ -112,6 +121,7 @@ module solver_top_tb;
   int           map_count;
   int           first_solve_beat;
   int           first_solved_index;
+  int           first_no_cost_index;
   logic         case_loaded;
 
   // ---------------------------------------------------------------------------
@@ -129,6 +139,7 @@ module solver_top_tb;
   logic   realigning;
   logic   in_packet;
   int     beats_lost;
+  int     beats_missing;
   int     old_beats_left;
   int     interrupted_index;
 
@@ -317,11 +328,14 @@ module solver_top_tb;
     // expected beats and the first SOLVED
     map_count = -1;
     first_solved_index = -1;
+    first_no_cost_index = -1;
     for (item = 0; item < MAP_ITEMS && map_count < 0 && !failed; item++) begin
       case (map_items[item][131:128])
         ITEM_BEAT: begin
           if (map_items[item][3:0] == MAP_SOLVED && map_items[item][4] && first_solved_index < 0)
             first_solved_index = item;
+          if (map_items[item][3:0] == MAP_DECISION && map_items[item][98] && first_no_cost_index < 0)
+            first_no_cost_index = item;
         end
         ITEM_END: map_count = item;
         default:  fail($sformatf("%s line %0d is not a beat or the end", map_path, item + 2));
@@ -492,6 +506,7 @@ module solver_top_tb;
         return;
       end
       beats_lost += position - expected_index;
+      beats_missing += position - expected_index;
       expected_index = position + 1;
       note_beat(beat);
       in_packet = map_packet_beats(beat) > 1;
@@ -515,11 +530,16 @@ module solver_top_tb;
         return;
       end
       beats_lost += position - expected_index + 1;
+      beats_missing += position - expected_index;
       expected_index = position + 1;
     end
 
-    if (!realigning)
+    if (!realigning) begin
       $display("map reset: %0d beats lost, realigned at map beat %0d", beats_lost, expected_index);
+      if (beats_missing > MAP_RESET_LOST_LIMIT)
+        fail($sformatf("%0d beats were never delivered across the map reset, more than %0d",
+                       beats_missing, MAP_RESET_LOST_LIMIT));
+    end
   endtask
 
   task automatic note_beat(logic [127:0] beat);
@@ -578,8 +598,10 @@ module solver_top_tb;
 
   // The PCG cycles end at the last reduction, before the first INCREMENT or
   // SOLVED beat is written, so they never exceed the clk_core cycles from
-  // the SOLVE transfer to that beat on map_. A solve that ends on a zero
-  // residual at the start launches no product, so both counters stay at 0.
+  // the SOLVE transfer to that beat on map_. The last product lies inside
+  // that span, and a solve without a product reports neither. A solve that
+  // ends on a zero residual at the start launches no product, so both
+  // counters stay at 0.
   task automatic check_counters(logic [127:0] beat);
     longint measured;
 
@@ -587,6 +609,11 @@ module solver_top_tb;
     if (longint'(beat[63:32]) > measured) begin
       fail($sformatf("SOLVED of step %0d reports %0d PCG cycles, more than the %0d clk_core cycles from the SOLVE to the first output beat of the solve",
                      beat[31:16], beat[63:32], measured));
+      return;
+    end
+    if (beat[95:64] > beat[63:32] || ((beat[95:64] == 0) != (beat[63:32] == 0))) begin
+      fail($sformatf("SOLVED of step %0d reports %0d last product cycles against %0d PCG cycles",
+                     beat[31:16], beat[95:64], beat[63:32]));
       return;
     end
     if (last_status[11:8] == 4'd1 && last_status[7:0] == 8'd0 && beat[95:32] != '0)
@@ -801,6 +828,7 @@ module solver_top_tb;
       realigning = 1;
       in_packet = 0;
       beats_lost = 0;
+      beats_missing = 0;
     end
     $display("reset %s at %0d ps (clk_map phase %0d ps, clk_core phase %0d ps), map_valid %0d map_ready %0d lin_valid %0d lin_ready %0d",
              core ? (map ? "core and map" : "core") : "map", start,
@@ -1001,6 +1029,24 @@ module solver_top_tb;
     run_case();
   endtask
 
+  // Long map_ stall ahead of the first DECISION without cost, which follows
+  // SOLVED without a wait, so that the DECISION finds the output path full.
+  task automatic run_zero_gradient();
+    if (first_no_cost_index < DECISION_STALL_BEATS) begin
+      fail($sformatf("case %s has no DECISION without cost after its first %0d beats", case_name, DECISION_STALL_BEATS));
+      return;
+    end
+    fork
+      begin
+        wait (expected_index >= first_no_cost_index - DECISION_STALL_BEATS);
+        ready_mode = READY_LOW;
+        repeat (DECISION_STALL_CYCLES) @(posedge clk_map);
+        ready_mode = READY_PROFILE;
+      end
+    join_none
+    run_case();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Workload figures
   // ---------------------------------------------------------------------------
@@ -1025,6 +1071,13 @@ module solver_top_tb;
 
     $display("FIGURE lanes %0d", lanes[0]);
     $display("FIGURE block_cycles %0d", (product_cycles[0] + BLOCKS_PER_TILE / 2) / BLOCKS_PER_TILE);
+
+    // block time
+    if (lanes[0] == 0 || product_cycles[0] > BLOCKS_PER_TILE * BLOCK_LANE_CYCLES / lanes[0]) begin
+      fail($sformatf("workload: the last product takes %0d cycles for %0d blocks a tile, above %0d / LANES (LANES %0d) a block",
+                     product_cycles[0], BLOCKS_PER_TILE, BLOCK_LANE_CYCLES, lanes[0]));
+      return;
+    end
 
     if (iterations[0] != 2 || iterations[1] != 6) begin
       fail($sformatf("workload: the solves ran %0d and %0d iterations, not 2 and 6", iterations[0], iterations[1]));
@@ -1087,6 +1140,9 @@ module solver_top_tb;
       "zero_gradient":
         if (cause_count[1] == 0 || no_cost_decisions == 0)
           fail("zero_gradient: no solve ended on a zero residual with a decision without cost");
+        else if (longest_stall < DECISION_STALL_CYCLES - 4)
+          fail($sformatf("zero_gradient: longest stall on map_ is %0d cycles, at least %0d needed ahead of the DECISION",
+                         longest_stall, DECISION_STALL_CYCLES - 4));
       "nan_drops":
         if (cause_count[4] == 0 || nan_decisions == 0 || most_dropped <= 512 || late_nan_solves == 0 || most_step < 32)
           fail($sformatf("nan_drops: NaN solves %0d (%0d after an iteration), NaN decisions %0d, most dropped packets %0d, highest step %0d; above 0, 0, 0, 512 and 31 needed",
@@ -1181,6 +1237,7 @@ module solver_top_tb;
     realigning = 0;
     in_packet = 0;
     beats_lost = 0;
+    beats_missing = 0;
     old_beats_left = 0;
     interrupted_index = 0;
     skip_next_gap = 0;
@@ -1269,9 +1326,10 @@ module solver_top_tb;
 
     if (!failed) begin
       case (test_name)
-        "workload", "directed", "random", "partial", "zero_gradient", "nan_drops", "curvature", "backpressure",
-        "bunched":
+        "workload", "directed", "random", "partial", "nan_drops", "curvature", "backpressure", "bunched":
           run_case();
+        "zero_gradient":
+          run_zero_gradient();
         "reset_core":
           run_reset_core();
         "reset_map":
