@@ -65,6 +65,66 @@ set lane_source [lsearch -inline -glob $::env(RTL_FILES) *$lane_module.sv]
 if {$lane_source ne ""} {
   lappend slang_args --blackboxed-module $lane_module
 }
+
+# Register array shapes
+# The front end flattens an unpacked array into one vector, first element on
+# top. A second read with memories gives each array's width, size and first
+# index, so that its flops can be named by element and bit as in the RTL. It
+# runs in a Yosys of its own, because work in this session would move the
+# generated names and with them the mapping.
+set probe $out_dir/arrays.ys
+set file [open $probe w]
+foreach lib $libs {
+  puts $file "read_liberty -lib $lib"
+}
+puts $file "read_slang -D SYNTHESIS --ignore-assertions --top $design $slang_args $::env(RTL_FILES)"
+puts $file "memory_collect"
+puts $file "tee -q -o $out_dir/arrays.il dump t:\$mem_v2"
+close $file
+exec -ignorestderr [file readlink /proc/[pid]/exe] -q -s $probe
+
+set arrays [dict create]
+set file [open $out_dir/arrays.il]
+foreach line [split [read $file] \n] {
+  regexp {attribute \\src "([^:]+):(\d+)\.(\d+)} $line -> source row column
+  if {[regexp {^\s*cell \$mem_v2 (\S+)} $line -> array]} {
+    set shape [dict create source $source row $row column $column]
+  }
+  foreach key {WIDTH OFFSET SIZE} {
+    if {[regexp "parameter \\\\$key (\\d+)" $line -> value]} {
+      dict set shape $key $value
+    }
+  }
+  if {[regexp {^\s*end\s*$} $line] && [info exists shape]} {
+    if {[string index $array 0] eq "\\"} {
+      dict set arrays [string range $array 1 end] $shape
+    }
+    unset shape
+  }
+}
+close $file
+
+# The shapes carry no direction, so only arrays declared [N] or [low:high]
+# are renamed
+dict for {array shape} $arrays {
+  set file [open [dict get $shape source]]
+  set lines [split [read $file] \n]
+  close $file
+  set text [string range [lindex $lines [dict get $shape row]-1] [dict get $shape column]-1 end]
+  regexp {^\w+\s*((?:\[[^\]]*\]\s*)*)} $text -> dimensions
+  set dimensions [regexp -all -inline {\[[^\]]*\]} $dimensions]
+  set ascending [expr {[llength $dimensions] == 1}]
+  if {[regexp {\[\s*(\d+)\s*:\s*(\d+)\s*\]} [lindex $dimensions 0] -> left right]} {
+    set ascending [expr {$ascending && $left < $right}]
+  } elseif {[string match {*:*} [lindex $dimensions 0]]} {
+    set ascending 0
+  }
+  if {!$ascending} {
+    puts "register array $array $dimensions keeps its vector names"
+    dict unset arrays $array
+  }
+}
+
 read_slang -D SYNTHESIS --ignore-assertions --no-implicit-memories --top $design {*}$slang_args {*}$::env(RTL_FILES)
 
 # FMA lanes
@@ -90,8 +150,10 @@ hierarchy -check -top $design
 # ---------------------------------------------------------------------------
 
 # No adder map and no generic ABC pass, so the Liberty mapping sees plain
-# gates and Kogge-Stone carry chains
-synth -flatten -top $design -noabc -extra-map +/choices/kogge-stone.v
+# gates and Kogge-Stone carry chains. State machines keep their encoding and
+# no flop is merged into a ROM's read port, so that every register keeps the
+# RTL's name and contents.
+synth -flatten -top $design -noabc -nofsm -nordff -extra-map +/choices/kogge-stone.v
 chformal -remove
 delete t:\$print
 renames -wire
@@ -141,6 +203,43 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# ---------------------------------------------------------------------------
+# Register names
+# ---------------------------------------------------------------------------
+
+# Array flops by element and bit
+tee -q -o $out_dir/flops.txt select -list t:*DFF*
+set file [open $out_dir/flops.txt]
+set flops [split [read $file] \n]
+close $file
+set names {}
+foreach flop $flops {
+  if {![regexp {^[^/]+/(.*)\[(\d+)\](\$[^$]*)$} $flop -> array bit suffix]
+      || ![dict exists $arrays $array]} {
+    continue
+  }
+  set width   [dict get $arrays $array WIDTH]
+  set element [expr {[dict get $arrays $array OFFSET] + [dict get $arrays $array SIZE] - 1 - $bit / $width}]
+  if {$width == 1} {
+    set name "$array\[$element\]$suffix"
+  } else {
+    set name "$array\[$element\]\[[expr {$bit % $width}]\]$suffix"
+  }
+  lappend names "$array\[$bit\]$suffix" $name
+}
+
+# An array of single bits swaps names among its own flops, so every flop
+# passes through a name of its own first
+yosys cd $design
+foreach {old new} $names {
+  renames $old $old.array
+}
+foreach {old new} $names {
+  renames $old.array $new
+}
+yosys cd ..
+puts "array flops renamed: [expr {[llength $names] / 2}]"
 
 # ---------------------------------------------------------------------------
 # Reports and netlist

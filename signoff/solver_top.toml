@@ -81,10 +81,10 @@ reason = "header bits 3:2 (packet types 1 to 3) and reserved bits 7:5 of every m
 # ---------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by location after synthesis"
+reason = "scan flops are swapped in and stitched by location after synthesis; the chains end on the tiles' scan_in pins, which reach only scan inputs inside a tile and are compared there with scan_en = 0"
 
 # ---------------------------------------------------------------------------
 # Crossings
