@@ -174,6 +174,68 @@ in the following table.
        report, and the engine returns to the accumulate phase.
      - bench run ``zero_gradient``
 
+The findings of layout closure that changed the plan or the flow are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The top's scan chains ended inside a tile, so ``scan_out[1]`` was
+       timed from a tile register across the die and missed its functional
+       budget by 1.0 ns.
+     - medium
+     - Chains 0 to 31 end on a top register placed by their port, and every
+       output port is driven by a buffer by its pin.
+     - top global route of Run: Top Routability, Unit Regions and Router
+       Capacity; sign-off of a routed top
+   * - R20
+     - Held at 0 in the layout stages, the top's scan enable reached
+       sign-off unbuffered (6,982 fF); timed at the core period it missed by
+       832 ps after placement across the die.
+     - medium
+     - The top's layout stages time the enable with its shift budget, and
+       its port meets a buffer.
+     - same run; sign-off of a routed top
+   * - R21
+     - The top's own logic spreads along the spine, and 750 to 1,265 of its
+       nets cross the centre tiles, where the top has one M6 track in five.
+     - high
+     - Open. Unit regions along the spine were tried and made the overflow
+       worse; the tile gaps were widened to 7.8 um.
+     - same run (open)
+   * - R22
+     - The global router counts about half of the open M6 tracks over a
+       tile, and the top was routed and signed off on a tile view without
+       the tile's M6 obstructions.
+     - medium
+     - The global router keeps the drawn model; the detailed router and the
+       final database get the tile's own obstructions in the master.
+     - same run; macros check of a routed top
+   * - R23
+     - The tile's lane path met timing on placement estimates and missed by
+       about 500 ps on global-route wires, because its cells lie 60 to 92 um
+       apart (wire capacitance of estimate and extraction agree within 4%).
+     - high
+     - Bounded setup repair at global route and two ECO rounds on the
+       routed tile; placing the lanes by their operand registers is open.
+     - Run: Tile Closure on Global-Route Repair and Two ECO Rounds
+   * - R24
+     - The register check paired only part of the netlist with the RTL,
+       because synthesis renamed array flops, recoded state machines and
+       folded ROM address flops.
+     - medium
+     - Synthesis names array flops by element and bit, keeps state
+       encodings and ROM address flops.
+     - scratch rtl and equiv runs of the same commit; sign-off after a
+       rebuild
+
 2 Coverage Status
 =================
 
@@ -232,3 +294,22 @@ whose run has not been made is open.
    * - R14, R15
      - bench runs ``nan_drops``, ``curvature`` and ``workload``
      - pass
+   * - R19, R20
+     - top global route of trial t1 (Run: Top Routability, Unit Regions and
+       Router Capacity)
+     - every output port and ``scan_en`` meet a buffer, chains end 0.74 to
+       8.04 um from their port, worst ``scan_out`` setup +841.9 ps on
+       global-route wires, placement -102.4 ps; sign-off of a routed top
+       not run (open)
+   * - R21, R22
+     - top global-route trials r1, r3 and t1 (same run)
+     - overflow 419,492 at best, 1,193,772 with unit regions (open); the
+       tile's obstructions move into the master ahead of detailed routing,
+       not yet routed
+   * - R23
+     - Run: Tile Closure on Global-Route Repair and Two ECO Rounds
+     - setup -186 ps at SS, 93 endpoints (-236 ps before) (open)
+   * - R24
+     - scratch rtl and equiv runs on the synthesis of commit ``a4192ee``
+     - tile 10,182 of 10,182 registers proved; the routed databases predate
+       the change (open)

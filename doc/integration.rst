@@ -28,9 +28,15 @@ still had 449,633 overflow, with the detailed route stopped after two
 iterations at 286,214 violations. The top's GDS therefore holds router
 violations and 214 LVS shorts, VDD to VSS among them, and every timing, clock
 and IR figure of the top in this document is that of a route that did not
-converge. The constraints commit ``7f5bf4a``, made after that build, lets
-the top's layout stages time the scan enable, and the top has not been built
-with it.
+converge. Later commits change the top's scan chains (chains 0 to 31 end
+on a top register by their ``scan_out`` port, which adds one register to
+each), buffer every output port, time the scan enable on its shift budget
+in the layout stages and widen the tile gaps to 7.8 um (side strips
+4.3 um). The top has been taken to global route with them only (Run: Top
+Routability, Unit Regions and Router Capacity), so the outline, pin and
+chain figures below are those of the routed build. The tile was built again
+(Run: Tile Closure on Global-Route Repair and Two ECO Rounds): its setup at
+SS is -186 ps, and its pins, outline and grid are unchanged.
 
 Timing figures that involve an SRAM rest on the kit's typical-only SRAM views,
 and the top's own sign-off times each tile through its abstract views. Such

@@ -227,3 +227,44 @@ below, oldest first.
      - 286,214 router violations
      - not recorded
      - ``8aa8018``, flow ``f464705``
+   * - ``top_routability.rst`` (r3)
+     - top
+     - global route, 7.8 um tile gaps
+     - -1,408 after the tree (scan enable at the core period)
+     - -1,573.4
+     - -522.7 ps after the tree
+     - 419,607
+     - not run
+     - not recorded
+     - ``8aa8018``, flow ``0f795f7``
+   * - ``top_routability.rst`` (r1)
+     - top
+     - global route, unit regions (failed attempt)
+     - -1,092 after the tree
+     - -206.5
+     - -1.0 ps after the tree (1,509 hold buffers)
+     - 1,193,772
+     - not run
+     - not recorded
+     - ``8aa8018``, flow ``0f795f7``
+   * - ``top_routability.rst`` (t1)
+     - top
+     - global route, chain ends, port buffers, enable budget
+     - -2,091 at global route, -259 after the tree
+     - -595.5
+     - -791 ps at global route, +4.2 ps after the tree (2,687 hold buffers)
+     - 419,492
+     - not run
+     - not recorded
+     - ``8aa8018``, flow ``909246c``
+   * - ``solver_tile_closure.rst``
+     - tile
+     - setup repair at global route, two ECO rounds, GDS, sign-off run
+     - -186 at SS (-288 at global route, -327 and -161 before each ECO
+       round)
+     - -4.5
+     - +1.9 ps, 0 endpoints
+     - 0
+     - 0 router violations, 0 deck violations
+     - 10,960 without macros
+     - ``8aa8018``, flow ``0f795f7``
