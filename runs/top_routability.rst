@@ -31,7 +31,8 @@ shift budget, placement ended at -102.4 ps (the previous top -100.5 ps)
 instead of -832 ps, and the tree added 2,687 hold buffers.
 
 Trials r1 and r3 ran on the tile views of the previous tile build, trial t1
-on views written from this session's tile global route (latency 278.4 ps at
+on views written from the global route of the tile in Run: Tile Closure on
+Global-Route Repair and Two ECO Rounds (latency 278.4 ps at
 SS in both). All ran by scripts that repeat the make recipes with the
 settings of ``TOP_SETTINGS`` in a separate folder, 3 or 4 threads, on the
 flow of commit ``0f795f7`` (t1 with the scan stitch of the next commit).
