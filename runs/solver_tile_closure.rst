@@ -32,7 +32,9 @@ SIGNOFF FAIL with 25 checks passed::
           fail registers: 3867 of 9757 registers' next states differ from the RTL
 
 The capacitance pin of the previous build is gone, so its pending row was
-removed. Routing, drc, lvs, gatesim (24 of 24), equiv, mutants, ir (1.28%
+removed. With the renewed pending rows, ``signoff run ... --only
+lock,design,electrical,slack`` gave electrical and slack OPEN, each miss
+under its row. Routing, drc, lvs, gatesim (24 of 24), equiv, mutants, ir (1.28%
 VDD and VSS, 8.06 mV) and power (59.18 mW at SS) pass. IR and power rest
 on the typical-only SRAM views and are estimates.
 
