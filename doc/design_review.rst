@@ -235,6 +235,19 @@ in the following table.
        encodings and ROM address flops.
      - scratch rtl and equiv runs of the same commit; sign-off after a
        rebuild
+   * - R25
+     - The plan counts about 420 nets along the die, the buses between the
+       top's units. The units' own nets were not counted: in channels of
+       8 um a unit of the top stretches into a line, and at the worst cut
+       1,021 of 1,226 own-logic nets join cells of one unit. No placement
+       plan tried (wider gaps, spine regions, channel regions) brought the
+       top's global route near zero overflow.
+     - high
+     - Fewer wires across the die or room for the top's units in one
+       place: an architecture change (for instance a result merge and
+       broadcast stage beside each tile), to be reviewed before any RTL or
+       floorplan change.
+     - top global route with zero overflow after the change
 
 2 Coverage Status
 =================
@@ -313,3 +326,8 @@ whose run has not been made is open.
      - scratch rtl and equiv runs on the synthesis of commit ``a4192ee``
      - tile 10,182 of 10,182 registers proved; the routed databases predate
        the change (open)
+   * - R25
+     - ``scripts/cut_units.tcl`` on trials t1 and g3 (Run: Top Routability,
+       Unit Regions and Router Capacity)
+     - overflow 419,492 without regions, 820,281 with the channel regions;
+       no architecture change made (open)

@@ -355,6 +355,11 @@ first-cut tile would give 560 x 280 um. The 165 x 161 um tile gives
 692 x 346 um, exactly 2:1. The 2:1 ratio holds with 8 um channels only while
 the tile lies between square and about 12 um wider than tall.
 
+As built (Run: Top Routability, Unit Regions and Router Capacity), the
+gaps between tiles are 7.8 um and the west and east strips 4.3 um, with the
+spine and the north and south strips at 8 um: W = 4 x 165 + 3 x 7.8 +
+2 x 4.3 = 692 um and H = 2 x 161 + 8 + 2 x 8 = 346 um.
+
 The top's cells go in the channels: ``packet_decoder`` and ``contrib_router``
 toward the west, the broadcast launch, ``result_merge``, ``scalar_unit`` and
 ``sequencer`` in the spine, and the output path toward the east. ``lin_``
@@ -372,6 +377,68 @@ track free, and crosses a tile only on the tile's reserved M6 tracks and on
 M7. M8 and M9 carry power only. Every cell with five or more signal pins,
 scan flops included, has one site of padding on each side. The rule set-up
 scripts read the track grid and the cells' pins from the kit at build time.
+
+6.4 Sizes as Built
+------------------
+
+The plan counted about 28,000 cells a tile, 18,000 at the top and 242,000
+for the engine. The sizes as built are listed in the following table.
+Cells exclude SRAM macros and tile instances; placed counts include tap
+cells and repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``solver_tile``
+     - ``solver_top``
+     - Run
+   * - planned cells
+     - 28,000
+     - 18,000
+     - this plan
+   * - synthesized cells, first RTL
+     - 77,879
+     - 24,989
+     - Run: First Synthesis
+   * - synthesized cells, frozen RTL with named registers
+     - 74,023
+     - 25,621
+     - Run: Tile Rebuild with Repair Margins; Run: Both Levels to GDS
+   * - placed cells (tap cells)
+     - 80,768 (4,402)
+     - 43,896 (13,326)
+     - Run: Tile Rebuild with Repair Margins; trial t1 of Run: Top
+       Routability, Unit Regions and Router Capacity
+   * - flip-flops at synthesis
+     - 9,881
+     - 5,386
+     - Run: First Synthesis
+
+The engine as placed is 8 x 80,768 + 43,896 = 690,040 cells, or 641,498
+without tap cells, against the first estimate of 242,000. The tile's
+register groups make the difference: the broadcast FIFO (1,830 flops),
+the inversion sequencer (1,543), the block buffer (1,344) and the block
+product (1,084) hold about 5,800 of its 9,881 flops (Run: First
+Synthesis), and no value of ``LANES`` removes them.
+
+The tile outline is 165 x 161 um (26,565 um2). The routed tile's cells
+filled 63.1% of its core less macros (17,436 um2), about 11,000 um2 of cells
+(Run: Tile Closure on Global-Route Repair and Two ECO Rounds). At the 56%
+utilization goal the same cells need 19,650 um2 of core less macros, or
+28,780 um2 of die with the 9,129 um2 of macros: the locked die-area goal of
+28,750 um2. The tile may grow up to that outline where a report calls for
+room; it has not grown so far, and the top's outline above follows from
+the 165 x 161 um tile.
+
+The top's units carry no regions as built (``TOP_SETTINGS``): both region
+plans tried made wire length, timing and overflow worse (Run: Top
+Routability, Unit Regions and Router Capacity). The clock trees are the
+tree builder's at both levels, with the clock gates balanced as trees of
+their own; the top's tree is not yet designed as a trunk with a tap per
+tile clock pin, and misses the skew targets of section 4.1. The grids
+are as in section 7: the tile's M1 and M2 rails, M5 and M6 straps and M8
+pins, and the top's M8 and M9 mesh with M5 straps in the channels.
 
 7 Power
 =======

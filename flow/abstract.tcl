@@ -23,6 +23,11 @@ set block [ord::get_db_block]
 if {$corner ne "lef"} {
   read_timing $corner
   set ::tile_abstract 1
+  # The model is written without input drivers, because write_timing_model
+  # counts the clock port's driver into every arc (about 25 ps), which makes
+  # hold at the top read better than flat timing
+  rename set_driving_cell ""
+  proc set_driving_cell {args} {}
   read_sdc_files
   set_parasitic_layers
   if {$source in {route final}} {

@@ -284,7 +284,7 @@ if {[info exists ::env(STOP_AFTER_TREE)]} {
 # The chains were stitched after placement repair, so their long nets are
 # buffered here first
 estimate_parasitics -placement
-repair_design
+repair_design {*}[repair_design_margins]
 detailed_placement {*}$legalize_args
 estimate_parasitics -placement
 report_clock_skew -setup

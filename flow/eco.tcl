@@ -93,7 +93,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Repair
   global_route -start_incremental
   unset_dont_use [get_lib_cells */HB*xp67*]
-  repair_design
+  repair_design {*}[repair_design_margins]
   report_state "after repair_design"
   # Setup on the worst paths first, bounded, then hold without taking setup
   # slack (see cts.tcl)

@@ -73,7 +73,7 @@ save_stage routed_globally
 if {![info exists ::env(SKIP_GROUTE_REPAIR)]} {
   estimate_parasitics -global_routing
   unset_dont_use [get_lib_cells */HB*xp67*]
-  repair_design
+  repair_design {*}[repair_design_margins]
   # Setup repair is bounded: with -repair_tns 100 -max_passes 100 it printed
   # its first row on the tile and no second in 25 minutes; with 20 and 50 it
   # took a copy of the tile's global route from -508.6 to -118.3 ps in

@@ -46,8 +46,7 @@ puts "input ports buffered: $port_buffers"
 # A fan-out limit makes repair build trees for the scan enable and the
 # resets, where the slew repair alone strings buffers in a chain
 set_max_fanout 32 [current_design]
-repair_design
-
+repair_design {*}[repair_design_margins]
 # At the top, repair puts long-wire buffers along nets that cross the tiles,
 # hundreds of rows from the nearest channel, so a level can widen the
 # legalizer's search (DPL_MAX_DISPLACEMENT, in sites and rows)

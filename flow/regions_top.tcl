@@ -110,6 +110,15 @@ proc channel_geometry {} {
   }
   set die [$block getDieArea]
   set middle [expr {[llength $columns] / 2}]
+  # Vertical channels from west to east: the west strip, the gaps between
+  # tile columns and the east strip
+  set channels [list [list [$die xMin] [lindex $columns 0 0]]]
+  for {set i 1} {$i < [llength $columns]} {incr i} {
+    lappend channels [list [lindex $columns [expr {$i - 1}] 1] [lindex $columns $i 0]]
+  }
+  lappend channels [list [lindex $columns end 1] [$die xMax]]
+  dict set geometry channels  $channels
+  dict set geometry die_y     [list [$die yMin] [$die yMax]]
   dict set geometry die_x     [list [$die xMin] [$die xMax]]
   dict set geometry spine     [list [lindex $rows 0 1] [lindex $rows 1 0]]
   dict set geometry rows      [list [lindex $rows 0 0] [lindex $rows 1 1]]
@@ -148,18 +157,62 @@ proc group_boxes {place area utilization geometry} {
       return [list [list $gap_low $row_low $gap_high $spine_low] [list $gap_low $spine_high $gap_high $row_high]]
     }
   }
+  # channel_K: vertical channel K (0 the west strip, 4 the east strip), a
+  # box centred on the spine whose height follows from the area, so that
+  # the group's own nets run on vertical layers
+  if {[regexp {^channel_(\d+)$} $place -> index]} {
+    set channels [dict get $geometry channels]
+    if {$index >= [llength $channels]} {
+      error "no vertical channel $index"
+    }
+    lassign [lindex $channels $index] x0 x1
+    lassign [dict get $geometry die_y] die_low die_high
+    set height [expr {round($needed / double($x1 - $x0))}]
+    if {$height > $die_high - $die_low} {
+      error [format "channel %d holds %.0f um2, %.0f needed" $index \
+        [expr {double($x1 - $x0) * ($die_high - $die_low) / $dbu / $dbu}] [expr {$needed / $dbu / $dbu}]]
+    }
+    set middle [expr {($spine_low + $spine_high) / 2}]
+    set y0 [expr {max($die_low, $middle - $height / 2)}]
+    set y1 [expr {min($die_high, $y0 + $height)}]
+    set y0 [expr {$y1 - $height}]
+    return [list [list $x0 $y0 $x1 $y1]]
+  }
   error "unknown place $place"
 }
 
-# plan: a list of {group place units}
-proc create_unit_regions {plan utilization} {
+# plan: a list of {group place units}. Cells are labelled over all_units
+# when given, so that the logic of a unit outside the plan keeps its own
+# label and stays free, and over the plan's units otherwise.
+#
+# REGION_PLAN names one of the plans below in place of the caller's:
+# "channels" holds the decoder, the scalar unit, the sequencer with the
+# launch, and the output path each in a vertical channel, and leaves the
+# result merge, broadcast pipe and contribution router free
+# (runs/top_routability.rst, trial g3).
+set ::top_units {u_packet_decoder u_contrib_router u_bcast_launch u_bcast_pipe u_result_merge
+  u_scalar_unit u_sequencer u_output_packer u_output_fifo u_map_transmit u_reset_sync_core u_reset_sync_map}
+set ::unit_region_plans(channels) {
+  {west    channel_0 {u_packet_decoder u_reset_sync_core}}
+  {scalar  channel_2 {u_scalar_unit}}
+  {control channel_3 {u_sequencer u_bcast_launch}}
+  {east    channel_4 {u_output_fifo u_output_packer u_map_transmit u_reset_sync_map}}
+}
+proc create_unit_regions {plan utilization {all_units {}}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
+  if {[info exists ::env(REGION_PLAN)]} {
+    if {![info exists ::unit_region_plans($::env(REGION_PLAN))]} {
+      error "no unit region plan $::env(REGION_PLAN)"
+    }
+    set plan $::unit_region_plans($::env(REGION_PLAN))
+    set all_units $::top_units
+  }
   set units {}
   foreach entry $plan {
     lappend units {*}[lindex $entry 2]
   }
-  set labels [label_units $units]
+  set labels [label_units [expr {[llength $all_units] ? $all_units : $units}]]
   array set area [unit_areas $labels]
   array set label $labels
   set geometry [channel_geometry]
@@ -183,7 +236,7 @@ proc create_unit_regions {plan utilization} {
       lassign $box x0 y0 x1 y1
       odb::dbBox_create $region $x0 $y0 $x1 $y1
       set room [expr {$room + double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
-      if {$place ne "centre_gap"} {
+      if {[string match spine_* $place]} {
         lappend spans [list $x0 $x1 $group]
       }
     }

@@ -56,6 +56,21 @@ proc read_sdc_files {} {
 
 # Layer resistance and capacitance from the platform's correlation; clock
 # nets are estimated on M5, where the tree will run
+# Electrical repair with a margin under the slew and capacitance limits
+# (REPAIR_SLEW_MARGIN, REPAIR_CAP_MARGIN, in percent). Without one, a weak
+# cell that drives a long net just under the limit on placement estimates
+# ends over it on extracted wires, and its slew slows every later stage of
+# the path (runs/solver_tile_closure.rst).
+proc repair_design_margins {} {
+  set args {}
+  foreach {name flag} {REPAIR_SLEW_MARGIN -slew_margin REPAIR_CAP_MARGIN -cap_margin} {
+    if {[info exists ::env($name)]} {
+      lappend args $flag $::env($name)
+    }
+  }
+  return $args
+}
+
 proc set_parasitic_layers {} {
   global platform_dir
   source $platform_dir/setRC.tcl

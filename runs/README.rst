@@ -257,6 +257,17 @@ below, oldest first.
      - not run
      - not recorded
      - ``8aa8018``, flow ``909246c``
+   * - ``top_routability.rst`` (g3)
+     - top
+     - global route, unit regions in the vertical channels (failed
+       attempt)
+     - -2,345 at global route, -969 after the tree
+     - -914.4 at global route
+     - -771 ps at global route, +4.4 ps after the tree (2,339 hold buffers)
+     - 820,281
+     - not run
+     - not recorded
+     - ``8aa8018``, flow of this commit
    * - ``solver_tile_closure.rst``
      - tile
      - setup repair at global route, two ECO rounds, GDS, sign-off run

@@ -21,6 +21,20 @@ giving the global router the true M6 capacity over the tiles worked in this
 OpenROAD (section 4). The top's detailed route was not started, since no
 global route came near zero overflow.
 
+A second region plan (trial g3, section 7) held the decoder, the scalar
+unit, the sequencer with the launch and the output path each in a vertical
+channel, so that their own nets would run on vertical layers. It also made
+every figure worse: placement wire length +37%, setup after placement
+-867.5 ps, and overflow 820,281. ``scripts/cut_units.tcl`` shows why
+(section 6): most nets at the worst cuts are nets inside one unit, which
+the 8 um channels stretch into a line, along the spine or, in g3, up a
+channel, and the buses between units then cross the tiles instead. With the
+wider gaps, the spine regions and the channel regions, three placement
+plans have missed, and the router models of section 4 did not help. The
+best figure stays 419,492 (t1). What is left is outside the layout: fewer
+wires across the die, or room for the top's units in one place, which is a
+change of the architecture and needs the plan reviewed again.
+
 The same run (t1) shows the scan and port changes of this commit at the
 global route: all 163 output ports and ``scan_en`` meet a buffer by their
 pin, chains 0 to 31 end on an output FIFO register 0.74 to 8.04 um from
@@ -199,18 +213,118 @@ so it gave no figure. On t1's global-route parasitics setup is -2,091 ps
 and hold -791 ps (1,407 and 3,688 endpoints), on routes that detour round
 the overflow.
 
-6 Open
+6 Units at the Cuts
+===================
+
+``scripts/cut_units.tcl`` labels every cell of the top with its unit, as
+``flow/regions_top.tcl`` does, and lists the own-logic nets at each
+vertical cut by driving and receiving unit. On t1's placed database
+(CUTS 200 280 360 440 520, nets of 15 or more listed)::
+
+    cut 360.0 um: 1226 own-logic nets
+        411  u_scalar_unit > u_scalar_unit
+        232  u_result_merge > u_result_merge
+        208  u_bcast_pipe > u_bcast_pipe
+        114  u_contrib_router > u_contrib_router
+         56  u_packet_decoder > u_packet_decoder
+         52  u_result_merge > u_scalar_unit
+         34  u_scalar_unit > u_scalar_unit, u_sequencer
+    cut 520.0 um: 1361 own-logic nets
+        549  u_result_merge > u_result_merge
+        311  u_scalar_unit > u_scalar_unit
+        125  u_sequencer > u_sequencer
+         76  u_bcast_launch > u_bcast_launch
+         69  u_bcast_pipe > u_bcast_pipe
+
+At x = 360 um, 1,021 of the 1,226 nets join cells of one unit, and only
+about 160 run between units. The scalar unit alone (1,367 um2 of cells)
+needs about 3,400 um2 at the placement density of 0.40, which in an 8 um
+spine is about 420 um of length, so its own nets cross every cut over the
+centre tiles. The plan's estimate of about 420 nets along the die counted
+the buses between units (broadcast, contributions, result chain) and not
+the units' own nets.
+
+7 Trial g3: Units in the Vertical Channels
+==========================================
+
+``REGION_PLAN=channels`` (``flow/regions_top.tcl``) puts each group in one
+vertical channel, in a box centred on the spine whose height follows from
+the group's cell area at ``REGION_UTILIZATION=0.55``, and labels cells over
+all twelve units, so that the result merge, the broadcast pipe and the
+contribution router keep their own cells and stay free::
+
+    group          place        cells um2  room um2   util  units
+    west           channel_0        342.0     621.7   0.55  u_packet_decoder u_reset_sync_core
+    scalar         channel_2       1367.4    2486.2   0.55  u_scalar_unit
+    control        channel_3        360.4     655.3   0.55  u_sequencer u_bcast_launch
+    east           channel_4        681.9    1239.9   0.55  u_output_fifo u_output_packer u_map_transmit u_reset_sync_map
+    cells in no region: 6691
+
+The trial started from t1's scan database and ran the working flow of this
+commit with 3 threads (``scripts`` as in section 1). Figures against t1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t1 (no regions)
+     - g3 (channel regions)
+   * - HPWL after global placement (um)
+     - 644,055
+     - 880,148
+   * - HPWL after placement repair (um)
+     - 670,117
+     - 986,364
+   * - setup after placement, after the tree (ps)
+     - -102.4, -259.0
+     - -867.5, -968.8
+   * - hold buffers of the tree stage
+     - 2,687
+     - 2,339
+   * - overflow (M6)
+     - 419,492 (391,678)
+     - 820,281 (755,961)
+   * - global-route wire length (um)
+     - 1,303,260
+     - 1,845,635
+   * - setup, hold on global-route parasitics (ps)
+     - -2,091, -791
+     - -2,345, -771
+
+The own-logic nets at the cuts on g3's placed database::
+
+    cut 200.0 um: 785 own-logic nets    (t1 199)
+    cut 280.0 um: 1075 own-logic nets   (t1 517)
+    cut 360.0 um: 1243 own-logic nets   (t1 1226)
+    cut 440.0 um: 851 own-logic nets    (t1 727)
+    cut 520.0 um: 993 own-logic nets    (t1 1361)
+
+The scalar unit's own nets at x = 360 um fell from 411 to 136, but the
+decoder in the west strip (4.3 um wide) reached x = 200 to 440 um with 98
+to 377 of its own nets, and the launch's with 102 to 157. The boxes guide
+global placement only and are removed before the placement stage, whose
+repair and legalization then spread the groups: on the global placement
+database no unit had 100 own nets at x = 200 um (647 nets in all), and
+after the placement stage the decoder alone had 377 there. The buses between the channels, from the decoder to the scalar unit
+and the sequencer, now run the width of two tiles. The plan is kept as an
+option and is not in ``TOP_SETTINGS``.
+
+8 Open
 ======
 
-The top's own logic crosses the centre tiles on 750 to 1,265 nets, and the
-router finds no room for them on M6 near the spine. With regions the
-crossings over the west and centre tiles rose to 1,344 to 2,179 own-logic
-nets. What remains to try is a plan that keeps each unit's internal nets
-vertical, in the gaps, rather than along the spine, a router model of the
-true M6 capacity, and, beyond the layout, fewer wires across the centre
-(an architecture change, which needs the plan reviewed again).
+The top's own logic crosses the centre tiles on 750 to 1,265 nets, most of
+them inside one unit, and the router finds no room for them on M6 near the
+spine. Three placement plans (wider gaps, spine regions, channel regions)
+and three router capacity models have not brought the overflow under
+419,492. Not tried: a router model of the true M6 capacity (the routing
+cell size cannot be set in this OpenROAD), and, beyond the layout, fewer
+wires across the die or room for the top's units in one place. The last
+two change the architecture (for instance a result merge and broadcast
+stage beside each tile, or a wider spine than the 8 um channel rule
+allows), so they need the plan reviewed again before any RTL or floorplan
+change.
 
-7 Pictures
+9 Pictures
 ==========
 
 ``runs/solver_top_congestion.png`` (trial t1) and
