@@ -141,7 +141,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     incr destroyed [destroy_wire $net]
   }
   puts "eco: round $round, [array size changed_insts] cells added, moved or resized on $changed_nets nets; $destroyed wires routed again"
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco_$round.rpt
+  # With a congestion report file, the second round's incremental route
+  # stopped with ODB-0269, writing markers to a file named after a clock
+  # pin (product.q_out[50]/CLK), so the ECO's route writes none
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 {*}$end_iter -verbose 1
   file delete $out_dir/eco_before_$round.spef
 }
