@@ -267,7 +267,7 @@ below, oldest first.
      - 820,281
      - not run
      - not recorded
-     - ``8aa8018``, flow of this commit
+     - ``8aa8018``, flow ``01b9838``
    * - ``solver_tile_closure.rst``
      - tile
      - setup repair at global route, two ECO rounds, GDS, sign-off run
@@ -279,3 +279,13 @@ below, oldest first.
      - 0 router violations, 0 deck violations
      - 10,960 without macros
      - ``8aa8018``, flow ``0f795f7``
+   * - ``solver_tile_margins.rst``
+     - tile
+     - named registers, repair margins, one ECO round, GDS, sign-off run
+     - -138.5 at SS (-95.4 at global route, -112.4 before the ECO)
+     - -13.2
+     - +1.1 ps, 0 endpoints
+     - 20
+     - 0 router violations, 0 deck violations
+     - 11,133 without macros
+     - ``8aa8018``, flow ``01b9838``, ECO ``2a14065``
