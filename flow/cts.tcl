@@ -292,14 +292,16 @@ report_clock_skew -hold
 
 # Setup first at the slow corner, then hold at both. The hold margin covers
 # the few picoseconds that flat timing reads worse than the tile alone. The
-# delay cells, barred with the other xp sizes, serve hold repair.
-unset_dont_use [get_lib_cells */HB*xp67*]
+# delay cells, barred with the other xp sizes, serve hold repair only: free
+# for the other repairs, they became weak long-wire repeaters.
 if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 100
 }
 # Hold repair may not take setup slack: with -allow_setup_violations it put
 # delay cells on SRAM address nets that the setup paths share.
+unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+set_dont_use [get_lib_cells */HB*xp67*]
 detailed_placement {*}$legalize_args
 check_placement -verbose
 global_connect

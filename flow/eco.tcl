@@ -3,13 +3,15 @@
 # ---------------------------------------------------------------------------
 
 # Slew, capacitance, setup and hold are repaired on the extracted wires of
-# the detailed route. The new cells are legalized, the changed nets get new
-# guides, and the detailed router routes the block again from the guides.
+# the detailed route. Only the new and resized cells are legalized, the
+# cells that the repair left alone being locked in place, and the detailed
+# router routes the block again from the guides.
 
 source flow/setup.tcl
 source flow/rules.tcl
 suppress_message STA 1212
-load_stage $out_dir/route.odb {slow fast} 1
+# The typical corner is loaded too, for the clock pin slew (see below)
+load_stage $out_dir/route.odb {slow typical fast} 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $out_dir/reports
@@ -57,6 +59,82 @@ proc destroy_wire {net} {
   return 1
 }
 
+# Clock pin slew is held at the typical corner (60 ps). A leaf net whose
+# late slew there comes within 10% of the limit gets the next larger
+# buffer as its driver; the tree's structure and its other nets stay.
+set clock_slew_limit [expr {0.9 * 60.0}]
+set clock_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc clock_sinks {} {
+  concat [all_registers -clock_pins] \
+    [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+}
+proc clock_slew_drivers {} {
+  global clock_slew_limit
+  set drivers {}
+  set over 0
+  set scene [sta::find_scene typical]
+  foreach pin [clock_sinks] {
+    # late slew at the typical corner, in the timer's units (ps)
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set value [sta::Vertex_slew_scenes_string $vertex $edge [list $scene] max 0 3]
+        if {![string is double -strict $value]} {
+          error "eco: clock slew of [get_full_name $pin] not read (got '$value')"
+        }
+        set slew [expr {max($slew, $value)}]
+      }
+    }
+    if {$slew <= $clock_slew_limit} continue
+    incr over
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  puts "eco: $over clock pins over [format %.0f $clock_slew_limit] ps at the typical corner on [dict size $drivers] drivers"
+  return [dict values $drivers]
+}
+proc upsize_clock_drivers {drivers} {
+  global clock_upsize
+  foreach cell $drivers {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set index [lsearch $clock_upsize $master]
+    if {$index < 0 || $index == [llength $clock_upsize] - 1} {
+      puts "eco: clock driver $name ($master) has no larger buffer in the list"
+      continue
+    }
+    replace_cell $cell [lindex $clock_upsize [expr {$index + 1}]]
+    puts "eco: clock driver $name $master to [lindex $clock_upsize [expr {$index + 1}]]"
+  }
+}
+
+# The hold buffers (HB*xp67) are free for hold repair only. Free in the
+# other repairs, they served as long-wire repeaters, and one such
+# HB1xp67 drove 27 fF at a slew of 0.64 ns on the worst path once routed.
+# Earlier stages left repeaters of this kind; each is given the buffer of
+# the same threshold voltage that drives twice as much.
+proc hold_cells_free {} {
+  unset_dont_use [get_lib_cells */HB*xp67*]
+}
+proc hold_cells_barred {} {
+  set_dont_use [get_lib_cells */HB*xp67*]
+}
+proc replace_weak_repeaters {} {
+  set replaced 0
+  foreach cell [get_cells -quiet -filter "ref_name =~ HB*xp67*"] {
+    set name [get_full_name $cell]
+    if {[string match hold* $name]} continue
+    regexp {_ASAP7_75t_([A-Z]+)$} [get_property $cell ref_name] -> flavour
+    replace_cell $cell BUFx2_ASAP7_75t_$flavour
+    incr replaced
+  }
+  puts "eco: $replaced repeaters on hold buffers replaced by BUFx2"
+}
+hold_cells_barred
+
 # ---------------------------------------------------------------------------
 # Rounds
 # ---------------------------------------------------------------------------
@@ -75,6 +153,11 @@ if {[info exists ::env(DROUTE_END_ITER)]} {
   set end_iter [list -droute_end_iter $::env(DROUTE_END_ITER)]
 }
 
+set setup_margin 10
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+
 for {set round 1} {$round <= $rounds} {incr round} {
   array unset pins_before
   array unset place_before
@@ -89,19 +172,46 @@ for {set round 1} {$round <= $rounds} {incr round} {
   read_extraction eco_before_$round
   report_state "routed (round $round)"
   report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before_$round.txt
+  set clock_drivers [clock_slew_drivers]
+  # A round with nothing to repair ends the stage
+  if {![llength $clock_drivers] && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    puts "eco: round $round, nothing to repair"
+    file delete $out_dir/eco_before_$round.spef
+    break
+  }
 
   # Repair
   global_route -start_incremental
-  unset_dont_use [get_lib_cells */HB*xp67*]
+  upsize_clock_drivers $clock_drivers
+  replace_weak_repeaters
   repair_design {*}[repair_design_margins]
   report_state "after repair_design"
-  # Setup on the worst paths first, bounded, then hold without taking setup
-  # slack (see cts.tcl)
-  repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 50
+  # Setup on the worst paths first, bounded, with a margin of
+  # ECO_SETUP_MARGIN ps (default 10) for the re-route, then hold without
+  # taking setup slack (see cts.tcl), 5 ps over, as in the earlier stages,
+  # since hold inside a block reads a few ps worse in flat timing than alone
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_passes 50
   report_state "after setup repair"
-  repair_timing -hold -hold_margin 2 -max_buffer_percent 5
+  hold_cells_free
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+  hold_cells_barred
   report_state "after hold repair"
+  # Cells that the repair left alone are locked, so that the legalizer
+  # moves only new and resized cells; they return to PLACED afterwards
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![info exists place_before($name)]} continue
+    if {$place_before($name) ne "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   # Cells added, moved, turned or resized
@@ -131,16 +241,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
     incr changed_nets $changed
   }
 
-  # With only the changed nets' wires destroyed, the detailed router took
-  # the remaining wires in and stopped on broken connectivity of untouched
-  # nets (checkConnectivity break). Every signal wire is therefore
-  # destroyed, the global route's guides stay, and the router routes the
-  # tile again from them.
+  # The detailed router in a new session does not keep the wires it reads:
+  # with only the changed nets' wires destroyed, and every other cell
+  # locked in legalization, its first iteration still ended with
+  # checkConnectivity break on about 15,000 untouched nets and the run
+  # stopped. Every signal wire is therefore destroyed, the global route's
+  # guides stay, and the router routes the tile again from them.
   set destroyed 0
   foreach net [$block getNets] {
     incr destroyed [destroy_wire $net]
   }
-  puts "eco: round $round, [array size changed_insts] cells added, moved or resized on $changed_nets nets; $destroyed wires routed again"
+  puts "eco: round $round, [array size changed_insts] cells added, moved or resized on $changed_nets nets;\
+    [llength $locked] cells locked, $destroyed wires routed again"
   # With a congestion report file, the second round's incremental route
   # stopped with ODB-0269, writing markers to a file named after a clock
   # pin (product.q_out[50]/CLK), so the ECO's route writes none

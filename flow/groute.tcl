@@ -72,7 +72,6 @@ save_stage routed_globally
 # tile, so a first pass may route without it
 if {![info exists ::env(SKIP_GROUTE_REPAIR)]} {
   estimate_parasitics -global_routing
-  unset_dont_use [get_lib_cells */HB*xp67*]
   repair_design {*}[repair_design_margins]
   # Setup repair is bounded: with -repair_tns 100 -max_passes 100 it printed
   # its first row on the tile and no second in 25 minutes; with 20 and 50 it
@@ -87,8 +86,11 @@ if {![info exists ::env(SKIP_GROUTE_REPAIR)]} {
   if {$setup_repair} {
     repair_timing -setup -setup_margin 5 -repair_tns 20 -max_passes 50
   }
-  # Hold repair may not take setup slack (see cts.tcl)
+  # Hold repair may not take setup slack, and only it gets the delay cells
+  # (see cts.tcl)
+  unset_dont_use [get_lib_cells */HB*xp67*]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+  set_dont_use [get_lib_cells */HB*xp67*]
   global_route -start_incremental
   detailed_placement {*}$legalize_args
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
