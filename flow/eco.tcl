@@ -66,7 +66,7 @@ set clock_slew_limit [expr {0.9 * 60.0}]
 set clock_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 proc clock_sinks {} {
   concat [all_registers -clock_pins] \
-    [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+    [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
 }
 proc clock_slew_drivers {} {
   global clock_slew_limit
@@ -124,7 +124,7 @@ proc hold_cells_barred {} {
 }
 proc replace_weak_repeaters {} {
   set replaced 0
-  foreach cell [get_cells -quiet -filter "ref_name =~ HB*xp67*"] {
+  foreach cell [get_cells -quiet -filter "ref_name =~ HB*xp67*" *] {
     set name [get_full_name $cell]
     if {[string match hold* $name]} continue
     regexp {_ASAP7_75t_([A-Z]+)$} [get_property $cell ref_name] -> flavour
