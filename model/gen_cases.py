@@ -4,6 +4,7 @@
 """Generate tests/cases/NAME.lin, NAME.map and README.rst from fixed seeds."""
 
 import argparse
+import math
 import random
 import sys
 from pathlib import Path
@@ -14,7 +15,7 @@ if __package__ in (None, ""):
 from model import fp32
 from model import window as linearizer
 from model.engine import (
-    ACCUMULATE, DECISION, ITER_LIMIT, LAMBDA, TOLERANCE, WAIT_COST, CURVATURE, ITERATION_LIMIT,
+    ACCUMULATE, DECISION, DELTA, ITER_LIMIT, LAMBDA, TOLERANCE, WAIT_COST, CURVATURE, ITERATION_LIMIT,
     NOT_A_NUMBER, ZERO_RESIDUAL, Engine,
 )
 from model.tile import DIAG, OFFDIAG
@@ -365,6 +366,50 @@ def case_curvature():
     return case
 
 
+def case_delta():
+    case = Case("delta", "DELTA 0.5, LAMBDA 0.125, a small diagonal element and a small pivot fix two poses, re-solve")
+    rng = random.Random(1010)
+    blocks = [linearizer.random_spd(rng, 2.0, 0.2) for _ in range(8)]
+
+    # Element 0 below DELTA. The damped pivot of pose 2 equals DELTA exactly
+    # at lambda 0.125, and pose 5 passes only at lambda 0.5.
+    for pose, element in ((2, 0.4375), (5, 0.3)):
+        factor = math.sqrt(element / blocks[pose][0][0])
+        for n in range(1, 6):
+            blocks[pose][0][n] *= factor
+            blocks[pose][n][0] *= factor
+        blocks[pose][0][0] = element
+
+    # Elements 3 and 4 of pose 3 above DELTA, their second pivot below it
+    # until lambda grows
+    for n in range(6):
+        for m in (3, 4):
+            if n not in (3, 4):
+                blocks[3][n][m] = blocks[3][m][n] = 0.0
+    blocks[3][3][3] = blocks[3][4][4] = 0.6
+    blocks[3][3][4] = blocks[3][4][3] = 0.57
+
+    contributions = [linearizer.Contribution(DIAG, pose, pose, blocks[pose], [rng.gauss(0.0, 1.0) for _ in range(6)])
+                     for pose in range(8)]
+    for pose in range(7):
+        coupling = [[rng.gauss(0.0, 0.05) for _ in range(6)] for _ in range(6)]
+        contributions.append(linearizer.Contribution(OFFDIAG, pose, pose + 1, coupling))
+        contributions.append(linearizer.Contribution(OFFDIAG, pose + 1, pose, linearizer.transpose(coupling)))
+    window = linearizer.Window(contributions)
+
+    config(case, DELTA, fp32.f2b(0.5))
+    config(case, LAMBDA, fp32.f2b(0.125))
+    config(case, ITER_LIMIT, 8)
+    case.send_all(window.index_packets())
+    case.send_all(window.packets())
+    case.solve(100.0)
+    case.require(case.engine.fixed == 250, f"{case.engine.fixed} fixed poses in the first solve, 250 wanted")
+    case.report_cost(-0.2, False)
+    case.require(case.engine.fixed == 248, f"{case.engine.fixed} fixed poses in the re-solve, 248 wanted")
+    case.report_cost(0.5, True)
+    return case
+
+
 def case_workload():
     case = Case("workload", "evenly spread full window, 112 blocks per tile, ITER_LIMIT 2 then 6")
     pairs = linearizer.workload_pairs()
@@ -409,6 +454,7 @@ CASES = {
     "zero_gradient": case_zero_gradient,
     "nan_drops": case_nan_drops,
     "curvature": case_curvature,
+    "delta": case_delta,
     "workload": case_workload,
     "bunched": case_bunched,
 }

@@ -1150,6 +1150,10 @@ module solver_top_tb;
       "curvature":
         if (cause_count[3] == 0)
           fail("curvature: no solve ended on curvature");
+      "delta":
+        if (most_fixed_poses < 250 || rejected_count < 1)
+          fail($sformatf("delta: at most %0d fixed poses reported and %0d rejected steps, at least 250 and 1 needed",
+                         most_fixed_poses, rejected_count));
       "bunched":
         if (cause_count[2] == 0)
           fail("bunched: no solve ended on the iteration limit");
@@ -1326,7 +1330,7 @@ module solver_top_tb;
 
     if (!failed) begin
       case (test_name)
-        "workload", "directed", "random", "partial", "nan_drops", "curvature", "backpressure", "bunched":
+        "workload", "directed", "random", "partial", "nan_drops", "curvature", "delta", "backpressure", "bunched":
           run_case();
         "zero_gradient":
           run_zero_gradient();
