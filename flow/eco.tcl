@@ -153,7 +153,9 @@ if {[info exists ::env(DROUTE_END_ITER)]} {
   set end_iter [list -droute_end_iter $::env(DROUTE_END_ITER)]
 }
 
-set setup_margin 10
+# Each full re-route gave back 40 to 46 ps of the repaired slack on the tile
+# (+8.7 to -30.8 ps, +10.2 to -36.2 ps), so setup is repaired to 40 ps
+set setup_margin 40
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
@@ -188,7 +190,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_design {*}[repair_design_margins]
   report_state "after repair_design"
   # Setup on the worst paths first, bounded, with a margin of
-  # ECO_SETUP_MARGIN ps (default 10) for the re-route, then hold without
+  # ECO_SETUP_MARGIN ps (default 40) for the re-route, then hold without
   # taking setup slack (see cts.tcl), 5 ps over, as in the earlier stages,
   # since hold inside a block reads a few ps worse in flat timing than alone
   repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_passes 50
