@@ -289,3 +289,14 @@ below, oldest first.
      - 0 router violations, 0 deck violations
      - 11,133 without macros
      - ``8aa8018``, flow ``01b9838``, ECO ``2a14065``
+   * - ``solver_tile_eco.rst``
+     - tile
+     - two ECO rounds without weak repeaters on the route of the row above,
+       GDS, sign-off run
+     - -36.2 at SS (-112.4 before the ECO, -30.8 after its first round)
+     - -0.99
+     - +4.6 ps, 0 endpoints
+     - 20
+     - 0 router violations, 0 deck violations
+     - 11,169 without macros
+     - ``8aa8018``, flow ``01b9838``, ECO ``730f88a``

@@ -8,10 +8,10 @@ solver_tile,core_area_um2,26502.4
 solver_tile,die_area_um2,26565
 solver_tile,excepted_endpoints,0
 solver_tile,exceptions,1
-solver_tile,hold_slack_ns,0.001347
+solver_tile,hold_slack_ns,0.003976
 solver_tile,period_ns,1.176
 solver_tile,power_mw,59.19
-solver_tile,setup_slack_ns,-0.138503
+solver_tile,setup_slack_ns,-0.036159
 solver_tile,synth_cells,74014
 solver_tile,timed_endpoints,52327
 solver_tile,wire_length_um,683592
