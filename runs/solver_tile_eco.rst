@@ -41,6 +41,11 @@ deck, LVS, equiv, rtl, gate simulation (24 of 24), bench (13 runs, the new
 ``delta`` run among them) and mutants pass. IR drop is 1.29% (8.10 mV) and
 power 59.23 mW, both estimates on the typical-only SRAM views.
 
+With run ``delta`` added to the tile's bench list, ``signoff run
+signoff/solver_tile.toml -D layout=FOLDER --only bench,mutants`` passed 13
+runs and caught 27 of 30 mutants and 19 of 20 in control logic (mutant 90,
+which leaves ``DELTA`` at 0, is now caught by run ``delta``).
+
 The layout check (``make check-layout-tile TILE_LAYOUT=FOLDER/eco.odb``)
 gave the following figures::
 
