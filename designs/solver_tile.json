@@ -73,8 +73,7 @@
       "+test=reset_core +seed=7",
       "+test=reset_map +seed=8",
       "+test=reset_min +seed=9",
-      "+test=bunched +seed=10",
-      "+test=delta +seed=11"
+      "+test=bunched +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

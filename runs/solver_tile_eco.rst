@@ -37,14 +37,19 @@ The clocks check failed only on its pending row, which is removed, and the
 record failed on the moved setup figure, which ``--only slack --record``
 renewed in runs/signoff.csv. At TT and FF the slew misses are 2 pins each
 and the capacitance miss the same pin. Hold, TT and shift setup, routing,
-deck, LVS, equiv, rtl, gate simulation (24 of 24), bench (13 runs, the new
-``delta`` run among them) and mutants pass. IR drop is 1.29% (8.10 mV) and
+deck, LVS, equiv, rtl, gate simulation (24 of 24), bench (12 runs) and
+mutants (27 of 30, and 18 of 20 in control logic) pass. IR drop is 1.29% (8.10 mV) and
 power 59.23 mW, both estimates on the typical-only SRAM views.
 
-With run ``delta`` added to the tile's bench list, ``signoff run
-signoff/solver_tile.toml -D layout=FOLDER --only bench,mutants`` passed 13
-runs and caught 27 of 30 mutants and 19 of 20 in control logic (mutant 90,
-which leaves ``DELTA`` at 0, is now caught by run ``delta``).
+Mutant 90, which leaves ``DELTA`` at 0, survived that run, because case
+``delta`` was in the top's bench list only. Added to the tile's list as a
+thirteenth run, it caught the mutant, but the design check allows twelve
+runs at most. The case now runs inside run ``curvature``, after that case
+and a reset of both domains. ``signoff run signoff/solver_tile.toml -D
+layout=FOLDER --only lock,design,bench,coverage,mutants`` then gave
+SIGNOFF PARTIAL with these five checks passed: 12 runs, and 27 of 30
+mutants and 19 of 20 in control logic caught, mutant 90 by run
+``curvature``.
 
 The layout check (``make check-layout-tile TILE_LAYOUT=FOLDER/eco.odb``)
 gave the following figures::

@@ -892,6 +892,33 @@ module solver_top_tb;
     drain();
   endtask
 
+  // The curvature run goes on with case delta from a reset of both
+  // domains, since the bench may have twelve runs at most
+  task automatic run_next_case(string name);
+    check_coverage();
+    if (failed)
+      return;
+    $display("run %s: %0d map beats received in %0d clk_core cycles, case %s passed",
+             run_name, beats_received, core_cycle, case_name);
+    rst_core_n = 0;
+    rst_map_n = 0;
+    lin_valid = 0;
+    lin_data = '0;
+    ready_mode = READY_LOW;
+    repeat (8) @(posedge clk_core);
+    clear_checker();
+    test_name = name;
+    case_name = name;
+    set_profile();
+    load_case(case_name);
+    if (failed)
+      return;
+    initial_reset();
+    @(posedge clk_core);
+    delay_ps(SKEW_PS);
+    run_case();
+  endtask
+
   // Core reset in the accumulate phase while lin_valid and lin_ready are
   // high, then in the output phase while map_ offers a beat.
   task automatic run_reset_core();
@@ -1222,8 +1249,7 @@ module solver_top_tb;
     endcase
   endfunction
 
-  initial begin
-    failed = 0;
+  task automatic clear_checker();
     case_loaded = 0;
     port_checks = 0;
     held_valid = 0;
@@ -1273,6 +1299,11 @@ module solver_top_tb;
     most_step = 0;
     late_nan_solves = 0;
     restart_sender();
+  endtask
+
+  initial begin
+    failed = 0;
+    clear_checker();
 
     // ports at rest, resets released until the clocks run
     rst_core_n = 1;
@@ -1330,8 +1361,13 @@ module solver_top_tb;
 
     if (!failed) begin
       case (test_name)
-        "workload", "directed", "random", "partial", "nan_drops", "curvature", "delta", "backpressure", "bunched":
+        "workload", "directed", "random", "partial", "nan_drops", "delta", "backpressure", "bunched":
           run_case();
+        "curvature": begin
+          run_case();
+          if (!failed)
+            run_next_case("delta");
+        end
         "zero_gradient":
           run_zero_gradient();
         "reset_core":
