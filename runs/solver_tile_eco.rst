@@ -129,17 +129,43 @@ The tile was built again from the clock tree on the flow of commit
 -198.9 ps in the previous build from the same placement), setup repair
 reached -101.7 ps, and the stage ended at -344.0 ps after the incremental
 route of the repair, which finished with congestion. The detailed route
-read -329.3 ps, and the ECO's first round repaired it to -135.3 ps. The run
-did not finish ahead of this record, so this build was not signed off.
+read -329.3 ps. The ECO's rounds, with the 40 ps margin, are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Round 1
+     - Round 2
+   * - routed, setup at SS
+     - -329.3 ps (281 endpoints)
+     - -125.3 ps (112 endpoints)
+   * - after setup repair
+     - -135.3 ps
+     - -33.9 ps
+   * - routed again
+     - -125.3 ps
+     - -73.1 ps (33 endpoints), hold +3.7 ps
+
+Setup repair did not reach its margin in either round, and the second
+re-route gave back 39 ps. The stage ended with 24 slew and 1 capacitance
+pins. This build is worse than the ECO-only trial and was not signed off.
 
 5 Not Checked
 =============
 
+- Commit ``730f88a`` gave the ECO's cell queries a pattern, on the
+  reading that a query without one found nothing. A later test on this
+  database returned the nine SRAMs either way, so that commit changed
+  nothing, and no repeater on a hold buffer was found because the routed
+  database held none.
 - The ECO-only database is not what make builds at any commit: it pairs
   the route of flow ``01b9838`` with the ECO of commit ``730f88a``. The
   sign-off figures above are of that database.
-- The 40 ps setup margin of commit ``ae537cd`` has not run on a routed
-  tile.
+- The 40 ps setup margin of commit ``ae537cd`` ran only on the rebuild,
+  where setup repair did not reach it, so its effect on the give-back is
+  not known.
 - Why the global route of the rebuild read 124 ps worse than that of the
   previous build, from the same placement and a clock tree within 0.4 ps,
   was not read.
