@@ -21,12 +21,20 @@ set clock_layers [split $::env(CLOCK_LAYERS) -]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 apply_padding
 
-# The timer reads the extraction in full only from the SPEF (see final.tcl)
+# The timer reads the extraction in full only from the SPEF (see final.tcl).
+# The resizer estimates the nets that it changes only when a parasitics
+# source is set, and read_spef sets none: a net that a repair had split or
+# buffered then lost its extracted wires and was timed with none at all (a
+# 60 um net read 0.00 fF of wire after insert_buffer, against 10.45 fF
+# before). The placement estimate is therefore made first, which sets the
+# source, and the SPEF is read over it; every net that the repair changes
+# is then estimated on its Steiner tree, the others keep their extraction.
 proc read_extraction {name} {
   global platform_dir out_dir
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/$name.spef
+  estimate_parasitics -placement
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $out_dir/$name.spef] 1]
   read_spef $out_dir/$name.spef
   sta::set_path_divider /
@@ -142,9 +150,9 @@ hold_cells_barred
 # A round repairs on the extracted wires of the last route, legalizes and
 # routes the tile again. The re-route moves wires and so timing once more
 # (-178 ps after repair read -236 ps after routing on the tile), so the
-# stage runs two rounds, the second on the wires of the first (ECO_ROUNDS sets
-# another count).
-set rounds 2
+# stage runs rounds until one finds nothing to repair, at most four
+# (ECO_ROUNDS sets another count), each on the wires of the one before.
+set rounds 4
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
 }
@@ -154,8 +162,10 @@ if {[info exists ::env(DROUTE_END_ITER)]} {
 }
 
 # Each full re-route gave back 40 to 46 ps of the repaired slack on the tile
-# (+8.7 to -30.8 ps, +10.2 to -36.2 ps), so setup is repaired to 40 ps
-set setup_margin 40
+# (+8.7 to -30.8 ps, +10.2 to -36.2 ps) while the repair timed the nets
+# that it changed with no wire (see read_extraction). With those nets
+# estimated, setup is repaired to 25 ps for what the re-route still moves.
+set setup_margin 25
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
@@ -276,5 +286,5 @@ report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $repo
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
 set slew_pins [sta::max_slew_violation_count]
 set cap_pins  [sta::max_capacitance_violation_count]
-puts "eco: $slew_pins slew and $cap_pins capacitance violations on extracted wires after $rounds rounds"
+puts "eco: $slew_pins slew and $cap_pins capacitance violations on extracted wires after [expr {$round - 1}] routed rounds"
 file delete $out_dir/eco_after.spef
