@@ -330,4 +330,7 @@ whose run has not been made is open.
      - ``scripts/cut_units.tcl`` on trials t1 and g3 (Run: Top Routability,
        Unit Regions and Router Capacity)
      - overflow 419,492 without regions, 820,281 with the channel regions;
-       no architecture change made (open)
+       a change was proposed and reviewed (Top Routability Change, sections
+       3 and 11: accept with changes, with a placement and global-route
+       trial on the present netlist and a top clock plan to come first);
+       no change made (open)

@@ -1,0 +1,536 @@
+.. ---------------------------------------------------------------------------
+.. top_change.rst  Proposed change for a routable top
+.. ---------------------------------------------------------------------------
+
+=================================================
+Pose-Graph Solver Engine: Top Routability Change
+=================================================
+
+1 Measured Cause
+================
+
+The top's global route overflows on M6 over the tiles in every trial, by
+419,492 at best, and three placement plans and three router capacity models
+did not bring it down (Run: Top Routability, Unit Regions and Router
+Capacity, sections 3, 4, 5 and 7). Its detailed route stopped at 286,214
+violations (Run: Tile Timing ECO and the Top Routed to GDS, section 5). The
+overflow lies within about 80 um of the spine, while M6 over the far halves
+of the tiles stays free (same run, section 7). The cuts over the centre
+tiles carry 914 to 1,295 nets against 749 to 989 tracks, counted as the nets
+plus the router's remaining tracks (Run: Top Routability, section 2). At the
+worst cut of trial t1 (x = 360 um), 1,021 of the 1,226 nets of the top's own
+logic join cells of one unit (same run, section 6), because each unit
+stretches into a line in the 8 um channels.
+
+2 The Top's Units
+=================
+
+The units are listed in the following table with their flip-flops in the
+synthesized top of Run: Tile Timing ECO and the Top Routed to GDS (5,385 in
+all), their cell area when each module is synthesized alone at the slow
+corner without scan (an estimate, 3,137 um2 in all against 3,561 um2 for the
+flat top), and their own nets at x = 360 um in trial t1 (Run: Top
+Routability, section 6, which lists groups of 15 nets or more).
+
+=========================  ==========  ===========  ==========
+Unit                       Flip-flops  Alone (um2)  Nets x=360
+=========================  ==========  ===========  ==========
+``scalar_unit``                   887        1,066         411
+``result_merge``                1,661          662         232
+``output_fifo``                 1,026          458           -
+``packet_decoder``                521          254          56
+``sequencer``                     230          230           -
+``bcast_pipe``                    430          146         208
+``bcast_launch``                  235          116           -
+``output_packer``                 125           82           -
+``map_transmit``                  124           70           -
+``contrib_router``                137           50         114
+reset and link registers            9            2           -
+=========================  ==========  ===========  ==========
+
+Only two parts belong to one tile: the merge chain of ``result_merge`` (617
+flip-flops, eight stages of 78 bits) and the valid and ready bits of
+``contrib_router``. The nets of ``bcast_pipe`` and ``contrib_router`` at the
+cut are their buses, 203 and 129 bits wide, which cross a cut once whatever
+drives them. The merge chain runs east along tiles 0 to 3, back to tile 4 and
+east again, so it crosses a cut three times, and ``result_merge`` has 549
+own nets at x = 520 um. ``scalar_unit`` is the largest line, and its 696
+port wires tie it to the sequencer, the result merge and the decoder. Moving
+the per-tile parts alone would leave its 411 nets at the worst cut, so the
+change also gathers the shared logic into one control column with narrow
+links.
+
+3 Change
+========
+
+3.1 Tile
+--------
+
+Each tile gets its own result merge stage. The stage takes the upstream
+tile's beat on ``result_in`` when one is valid and otherwise the tile's own
+beat, and drives the tile's ``result_`` outputs from its register, so a tile
+waits only while an upstream beat passes, as with the top's stages now. The
+tile stamps its ``tile_id`` on its own beats, and ``result_ready`` becomes
+internal.
+
+3.2 Chains and Broadcast
+------------------------
+
+The results run in two half-chains into the top's sink at the centre, tile 0
+to 4 to 5 to 1 in the west and tile 3 to 7 to 6 to 2 in the east, so one
+78-bit chain crosses each cut. The sink takes a beat from each half-chain in
+a cycle. Two beats never meet in one reorder slot, because requests run at
+most four poses ahead of the drain and slots are chosen by pose modulo 4.
+
+``bcast_pipe`` is removed. The launch register stands at the centre and
+drives all eight tiles, at most about 300 um away, where the last spine stage
+drove the bus over about 700 um (Run: Top Placement, section 3). Each tile's
+``bcast_credit`` returns through one register stage at the launch.
+
+3.3 Top
+-------
+
+The shared units stand in three groups, each held inside its place. The west
+group (``packet_decoder``, ``contrib_router``, the core reset synchronizer
+and the tile reset tree) lies in the west strip by the ``lin_`` pins, and
+the east group (``output_fifo``, ``map_transmit``, the map reset
+synchronizer) in the east strip by the ``map_`` pins. The control column
+holds ``scalar_unit`` in the north half of the centre gap and a cap in the
+north strip, and the hub (``sequencer``, ``bcast_launch``, ``result_merge``
+with its reorder buffer and sink, ``output_packer``) in the south half of
+the gap, from the spine crossing down to a short cap in the south strip.
+
+The scalar unit takes over the eight partials and the configuration and cost
+registers, and its 696 port wires become a write port, a read port and a
+partial port of about 124 wires. The decoder then reaches the control column
+over about 66 wires instead of 287. The lane stages of the scalar unit are
+placed in pipeline order along the cap, so a cut through the cap crosses one
+stage register set (90 to 120 bits) with the operand, addend and result
+buses, about 140 to 190 nets.
+
+The contribution bus stays as it is, because its nets at a cut are the bus
+itself, and a chain through the tiles would add 133 pins and a credit loop
+to every tile. Broadcast forwarding through the tiles was not taken either,
+because it crosses a cut with the same 203 nets as a centre launch, costs
+203 pins a tile and gives the tiles different arrival cycles. The scalar unit
+stays in the top, where the Requirements (Function) place it, so partials are
+not summed along the chain. Channels, tile numbering, top ports and the tile
+outline do not change.
+
+4 Areas
+=======
+
+The moved and removed parts are listed in the following table, with cells
+and placed areas shared out by flip-flops from section 2 and from the unit
+labels of Run: Top Routability, sections 3 and 7 (estimates).
+
+======================  ==========  =====  ==========  ================
+Part                    Flip-flops  Cells  Placed um2  Goes to
+======================  ==========  =====  ==========  ================
+``bcast_pipe``                 430    886         205  removed
+merge chain                    617  1,320         343  one stage a tile
+answer registers               264    570         147  ``scalar_unit``
+configuration and cost         224    450          90  ``scalar_unit``
+======================  ==========  =====  ==========  ================
+
+The tile gains 78 flip-flops and 78 two-input selects, about 170 cells and
+33 um2 synthesized, or about 39 um2 routed at the tile's ratio of routed to
+synthesized area (estimate). Its routed cells go from 10,949 um2 (Run: Tile
+Timing ECO and the Top Routed to GDS, section 3) to about 10,990 um2, which
+is 63.2% of the core less macros at 165 x 161 um and 56.2% at the die-area
+goal of 28,750 um2, so the outline can stay or grow to the goal above 56%.
+Its synthesized cells rise from 74,023 to about 74,200. The top's own cells
+at global placement fall from 3,953 um2 (Run: Top Routability, section 3) to
+about 3,460 um2, and its synthesized cells from 25,621 to about 23,500.
+
+5 Tile Pins
+===========
+
+The tile's signal ports change as listed in the following table. All stay on
+the spine edge within the centre span.
+
+===================  ===  =====  ======================================
+Port                 Dir  Width  Change
+===================  ===  =====  ======================================
+``result_in_valid``  in   1      new
+``result_in_tile``   in   3      new
+``result_in_kind``   in   2      new
+``result_in_index``  in   8      new
+``result_in_data``   in   64     new
+``result_tile``      out  3      new, stamped on the tile's own beats
+``result_ready``     in   1      removed
+===================  ===  =====  ======================================
+
+The tile goes from 425 to 505 signal pins, a pitch of about 0.16 um in the
+centre span. Each ``result_in`` pin stands beside the output pin of the same
+bit, so at any point of the span only one wire of the bit runs along the
+spine. Tiles 0 and 3 start their half-chains, with ``result_in_valid`` tied
+low at the top.
+
+6 Top Floorplan
+===============
+
+The die stays 691.92 x 345.96 um with the same channels. The groups are
+listed in the following table with their places and densities (estimates).
+
+===========  ==========  ========================================  =======
+Group        Placed um2  Place (um2)                               Density
+===========  ==========  ========================================  =======
+west                322  west strip, 140 um at the spine (602)        0.53
+scalar unit       1,644  gap north half, cap x 146 to 346 (2,949)     0.56
+hub                 910  gap south half, cap x 346 to 396 (1,749)     0.52
+east                587  east strip, 250 um at the spine (1,075)      0.55
+===========  ==========  ========================================  =======
+
+Only repeaters of the broadcast and contribution buses stand in the spine
+over the tiles. The groups must hold through repair and legalization, where
+today's regions are removed because the detailed placer crashed on grouped
+cells with padding (Run: Top Routability, section 3). The M5 straps of the
+centre gap must be strengthened, because the top's worst static drop already
+lies in a vertical channel fed only by them (Run: Tile Timing ECO and the
+Top Routed to GDS, section 6). The 33 chains are stitched through the group
+nearest each tile.
+
+7 Nets at the Cuts
+==================
+
+The nets at the cuts of Run: Top Routability, section 2, are listed in the
+following table. After the change only the caps' own nets (190 in the scalar
+cap, about 60 in the hub cap) cross a cut over a tile, so the other figures
+are RTL widths: broadcast 203, contribution bus 129 with up to 8 valid and
+ready bits, one half-chain 78, credits 4, scan 32, the decoder link 66 west
+of the centre and the output link 131 east of it (estimates).
+
+========  ===========  ==========  ==============  ==========
+Cut (um)  Nets before  Nets after  Tracks offered  Use after
+========  ===========  ==========  ==============  ==========
+320               914         710             864         82%
+360             1,295         645             971         66%
+400             1,138         585             749         78%
+440             1,125         585             989         59%
+480             1,079         585             982         60%
+600               558         579             961         60%
+========  ===========  ==========  ==============  ==========
+
+The worst cut falls from 1,295 nets (133% of the tracks offered) to about
+710 (82%) at the west end of the scalar cap, and the cuts over tile 1 carry
+about 720. The tracks offered were counted with the top's cells along the
+spine, whose own wiring used some of them, so they understate what is left.
+
+8 Latency
+=========
+
+Every latency that the Requirements (Function, Targets) or the Interface
+state, and every path that the change touches, is listed in the following
+table in ``clk_core`` cycles, with estimates after the change.
+
+=============================  ========  ===========  =========================
+Path                           Before    After        Bound or plan
+=============================  ========  ===========  =========================
+launch to tile input register  4         2            4 (Requirements)
+diagonal read-modify-write     4         4            7 (Requirements)
+credit loop at the launch      10        6            8 credits (Interface 8.2)
+tile result to the sink        up to 8   up to 4      none
+reduction, alpha, broadcast    about 45  about 40     plan (Specification 3)
+reduction, beta, broadcast     about 30  about 25     plan (Specification 3)
+PCG iteration                  3,165     about 3,155  3,360 (Specification 3)
+block time                     17        17           18 (Requirements)
+tile reset tree                3         3            32 cycles (Interface 9.1)
+=============================  ========  ===========  =========================
+
+The figures before are from Pose-Graph Solver Engine: Timing Bounds, section
+2, and Run: Throughput of the Workload, section 1. Every tile still takes a
+broadcast word in the same cycle, and a register in each half would give 3
+cycles should the 300 um hop miss timing. Each reduction loses four merge
+stages and two spine stages and gains a cycle for each value read through
+the scalar unit's read port. The credit loop falls under the 8 credits.
+
+9 Work to Redo
+==============
+
+The work is listed in the following table in the order in which it runs.
+
+=============  ============================================  ================
+Item           Work                                          Run time
+=============  ============================================  ================
+specification  Interface 8, 8.2 and 8.3, Specification 2.1,  none
+               3, 5 and 6, review of this change
+tile RTL       ``solver_tile`` ports, new ``result_stage``   none
+top RTL        ``solver_top``, ``bcast_launch``,             none
+               ``result_merge``, ``scalar_unit``,
+               ``sequencer``, ``packet_decoder``
+testbench      tile bench, tile double of the top smoke      none
+               test, bounds monitor binding, X-check list
+tests          all bench runs and tile traces, bounds,       1.5 min (bounds)
+               mutants and coverage at both levels
+constraints    tile budgets of the result ports, launch to   none
+               tile budget at the top
+flow           tile pin order, groups held through           none
+               legalization, lane stage order, gap straps,
+               scan stitch, CI floorplan checks
+go or no go    tile placement and views, top placement and   30 min and the
+               global route with zero overflow               global route
+tile rebuild   synthesis to GDS with the ECO                 about 3 h
+top rebuild    synthesis to GDS                              45 min a pass
+sign-off       both levels and the project's own checks      37 and 76 min
+=============  ============================================  ================
+
+Placement takes 19 and 9 minutes (Run: Tile Placement and Run: Top
+Placement, section 1). The tile's rebuild adds up the stages of Run: Tile
+Rebuild with Repair Margins, section 2 (an estimate). The other times are
+from Run: Tile Timing ECO and the Top Routed to GDS, sections 2, 6 and 7,
+and Run: Tile ECO without Weak Repeaters.
+
+The locked sign-off limits that the change can move are listed in the
+following table, with estimates after the change. None is relaxed.
+
+===========================  ============  ============  ==============
+Limit                        Bound         Now           After
+===========================  ============  ============  ==============
+tile die area (um2)          28,750        26,565        26,565
+tile cells at synthesis      1.5 x 56,000  74,023        about 74,200
+tile static drop (%)         1.5           1.28          about 1.3
+top cells at synthesis       1.5 x 36,000  25,621        about 23,500
+top static drop (%)          1.5           7.06 (open)   needs straps
+PCG iteration (cycles)       3,360         3,165         about 3,155
+block time x lanes (cycles)  36            34            34
+===========================  ============  ============  ==============
+
+10 Open Questions and Risks
+===========================
+
+1. The cut figures are widths, not a route, and the router counts about
+   half of the open M6 over a tile (Run: Top Routability, section 4). The
+   first global route decides, with zero overflow as the criterion (design
+   review finding R25).
+2. The scalar unit is still one unit in an 8 um channel. Its cap stays at
+   82% of the tracks only with the lane stages in order. If it overflows, a
+   lane that forms the product in two passes would shorten it, at about one
+   cycle more an operation.
+3. The groups must survive repair and legalization, which today's regions
+   do not. Placement blockages outside the groups have not been tried.
+4. The control column puts 2,554 um2 of cells into the centre gap and its
+   caps, and the top's drop already reaches 7.06% against 1.5%.
+5. Result hops run from a register in one tile to one in the next, so their
+   hold depends on the skew across levels (limit 100 ps, now 409.6 ps on a
+   detoured tree).
+6. The tile is not signed off (setup -36.2 ps pending), and its rebuild
+   starts its closure again.
+7. The narrow scalar ports change the sequencer's order of reads, which the
+   bench must show bit-exact.
+
+11 Review
+=========
+
+The change was reviewed against the Requirements, the Specification, the
+Interface, the RTL and the run records, with the cases listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 47 8 40
+
+   * - Id
+     - Case
+     - Severity
+     - Resolution
+   * - C1
+     - The cut table of section 7 does not show that the top will route.
+       Its tracks offered include M2 and M4 that the router left unused
+       while M6 overflowed. At x = 600 um the run counted 558 nets with 403
+       tracks left, of which 400 were on M2 and M4 and 3 on M6, and the
+       congestion picture of trial t1 (same placement) shows M6 at 1.1 or
+       more of capacity over about 226 um of that column at 58% use.
+       Counting only the nets and the M6 left, the router carried 653, 755,
+       546, 725, 723 and 561 nets at the six cuts. After the change the
+       nets near the spine (caps left out) are 520, 585, 585, 585, 585 and
+       579, which is more than the router carried at x = 400 um and
+       x = 600 um (Run: Top Routability, Unit Regions and Router Capacity,
+       sections 2 and 9).
+     - high
+     - Restate section 7 per layer, against the capacity near the spine
+       that the router actually used, with x = 600 um as the calibration.
+       Settle routability by the trial of C2, with zero overflow as in
+       Design Review, finding R25, before any RTL is written.
+   * - C2
+     - Four groups must hold in strips of 4.3 um and a gap of 7.8 um, and
+       no group has yet held through repair and legalization. The regions
+       are removed before legalization because the detailed placer crashes
+       on grouped cells with padding. Trial g3 already put the scalar unit
+       in the centre gap, and after the placement stage its decoder had
+       left the west strip with 377 own nets at x = 200 um.
+     - high
+     - On the present netlist, hold the groups through the placement stage
+       (placement blockages outside them, or a fix of the padding crash),
+       with the scalar unit in the gap and the north cap. Report own nets
+       at each cut and the global-route overflow.
+   * - C3
+     - The control column puts 2,554 um2 of the top's about 3,460 um2 of
+       cells (74%) into the centre gap and its caps. The top's drop is
+       already 7.06% against its 1.5% share, at a vertical gap fed only by
+       0.12 um M5 straps at a 2.56 um pitch. Widening M5 in a 7.8 um gap
+       also takes vertical tracks from the column's own nets.
+     - high
+     - Design the grid of the gap and its caps and give its static drop
+       with the column's current, inside the top's 1.5%, before the
+       floorplan changes. Count the strap tracks in the column's routing.
+   * - C4
+     - Result hops run from a register in one tile to a register in the
+       next, with no top register between. With both tiles held to the
+       present port budgets (553 ps inside each), the wire gets
+       1,176 - 35 - 2 x 553 = 35 ps, while the hops 4 to 5 and 7 to 6 span
+       a tile pitch of about 173 um. Hold depends on the skew between tile
+       clock pins, which the top's tree does not bound (940.7 ps across
+       levels at SS in flat timing, limit 100 ps), and an identical tile
+       cannot carry a hold margin for one hop alone.
+     - high
+     - Derive max and min budgets for the ``result_`` ports from the
+       longest hop and a designed skew between tile clock pins (a trunk
+       with one tap per tile) before the tile ports are frozen. Hold
+       buffers of the hops stand in the spine band and count in C1.
+   * - C5
+     - A smaller change gives the same cuts. Two half-chains of top stage
+       registers, one by each tile's pins, cross each cut with the same 78
+       nets and keep the tile as it is. Moving the stage into the tile
+       reopens the partition closest to sign-off (setup -36.2 ps pending),
+       costs a tile rebuild of about 3 hours and a new closure, adds 80
+       pins a tile (640 in all) at a 0.16 um pitch in the spine band, and
+       brings C4, C9 and C12 with it.
+     - high
+     - Make the first step top-only: centre launch, half-chains in the top,
+       control column, tile ports unchanged. Move the stage into the tile
+       only if the trial shows that the top's stage cells crowd the spine.
+   * - C6
+     - The two half-chains can deliver two answers in one cycle, but the
+       narrowed scalar unit has one partial port and the chain has no
+       back-pressure. The count of about 124 wires also leaves out the
+       present bits and completion of the eight answers, the sum of fixed
+       poses that the sequencer forms from all eight ``INVERT`` answers at
+       once, the ten test flags, program control, and the answer clear and
+       command.
+     - medium
+     - Give the scalar unit's new ports in a table with widths. Give the
+       sink two partial ports or a small buffer for each half-chain, and
+       recount the wires.
+   * - C7
+     - Narrowing the scalar unit's ports to the sequencer gains no track at
+       a vertical cut. Both units stand in the control column, so their
+       link runs vertically across the spine, where the gap's M3 and M5 and
+       the M7 over the tiles (11% used at the global route) have room. Only
+       the decoder link crosses the vertical cuts, and moving the
+       configuration and cost registers alone takes it from 287 to about
+       66 wires. The narrowed read port changes the sequencer's order of
+       reads (open question 7).
+     - medium
+     - Keep the scalar unit's result ports wide and move only the
+       configuration and cost registers, unless a cut is shown that the
+       wide ports cross.
+   * - C8
+     - The cap's 140 to 190 nets assume that every cut falls at a stage
+       register. A cut through the 24x24 product or the alignment crosses
+       more, and the operand select and the result fed back to stage 3
+       span the cap. That loop was the top's worst path at placement
+       before its RTL fix (-192.4 ps, Run: Top Placement, section 4).
+     - medium
+     - Place the scalar unit alone in the cap in the trial of C2 and report
+       its own nets at each cut and its setup slack. Cost the two-pass
+       fallback in cycles against the 3,360-cycle goal.
+   * - C9
+     - The tile's sign-off bench judges mutants and coverage in
+       ``dut.u_tile_0``, which becomes a chain head with
+       ``result_in_valid`` tied low. The stage's pass path is never
+       exercised there, so its mutants survive and its branches stay
+       uncovered. The tile bench drives ``result_ready``, which disappears.
+     - medium
+     - If the stage moves into the tile, judge a tile with upstream tiles
+       (``u_tile_1`` or ``u_tile_2``), add tile-bench runs with upstream
+       bursts during the tile's own answers, and list in section 9 the
+       changes to the reset X-check ports, the smoke-test double, the
+       bounds limit, the tile pin order and the CI floorplan check.
+   * - C10
+     - Two beats from the half-chains never meet in one reorder slot
+       because the slot is the tile number mod 4, so the west tiles own
+       slots 0 and 1 and the east tiles slots 2 and 3. The stated reason,
+       that requests run at most four poses ahead, only keeps a live slot
+       from being reused. The property holds for 4 and 8 slots and fails
+       for 2.
+     - low
+     - State the correct reason in the Interface and add an assertion that
+       the two sink writes never share a slot.
+   * - C11
+     - A register in each half, the fallback of section 8, is merged by
+       synthesis unless kept. The present pipe's two row copies are
+       already one in the synthesized top (430 flip-flops, 203 + 203 + 24),
+       which matches the single inverter that drove 700 um in Run: Top
+       Placement, section 3.
+     - low
+     - Keep such copies by attribute and check their count in the
+       synthesized netlist.
+   * - C12
+     - Only ``result_in_valid`` is tied low at tiles 0 and 3, which would
+       leave their other 77 ``result_in`` pins floating.
+     - low
+     - Tie every ``result_in`` pin of the two chain heads.
+   * - C13
+     - The west group holds the core reset synchronizer and the whole tile
+       reset tree, so the per-tile reset flops, the synchronous reset of the
+       column and the east group, and the inputs of ``link_open``
+       (``tiles_released``, ``clear_done``, ``core_side_ready``) cross the
+       die in one cycle. The clock crossing stays inside the east group,
+       and the packer to FIFO link (131 wires, about 340 um) is a plain
+       ``clk_core`` path.
+     - low
+     - Place the reset tree's row and tile flops by their tiles and check
+       the long single-bit paths at placement. The crossing constraints do
+       not change.
+   * - C14
+     - The latencies were checked against the RTL. Launch to tile input
+       register falls from 4 to 2 cycles as the bounds monitor counts them,
+       and every tile still takes a word in the same cycle. The credit loop
+       falls from 10 to 6 cycles, under the 8 credits. The diagonal
+       read-modify-write stays at 4 of 7 cycles, and about 3,155 cycles an
+       iteration is plausible. Interface 8.2 still gives cycle 4 after two
+       spine stages.
+     - low
+     - Update Interface 8, 8.2 and 8.3 and Specification 2.1 and 5. No
+       requirement moves.
+   * - C15
+     - The tile's figures hold. 78 flip-flops and 78 selects are about
+       33 um2, and the routed tile stays at about 63.2% at 165 x 161 um and
+       about 56.2% at the 28,750 um2 goal, with synthesized cells under the
+       size limit. The hold buffers of the 78 new inputs are not counted.
+     - low
+     - Add the input hold buffers to the estimate.
+   * - C16
+     - Channels, outline and the rule that the top crosses a tile only on
+       its reserved M6 tracks and on M7 do not change. The 6 shapes on
+       reserved M7 in the routed top come from the dirty route, not from
+       this change.
+     - low
+     - None beyond the layout check of the rebuilt top.
+   * - C17
+     - The merge chain and pipe leave the top's chains (1,047 flip-flops),
+       and most other top flops gather in the column, so the chains of
+       tiles 1, 2, 5 and 6 carry most of them. The longest chain stays near
+       today's 2,676 (about 2,700, estimate).
+     - low
+     - Stitch by location as planned and let the CI scan check count the
+       chains.
+
+The verdict is accept with changes. The direction answers the cause
+measured in the run records and meets every latency and throughput bound,
+but the evidence that it will route is not yet there (C1), it rests on
+groups that have never held through legalization (C2) and on a grid that
+already fails (C3), and it reopens the tile for a gain that a top-only
+version gives (C5). Before any RTL or floorplan change, a placement and
+global-route trial on the present netlist must show the groups holding,
+the cut figures per layer near the spine and the column's static drop,
+and the top's clock plan must bound the skew between tile clock pins.
+The scope (C5) and the scalar unit's port table (C6, C7) must also be
+decided, and section 9 must run these trials ahead of the RTL items. The
+top's result, broadcast, credit, router, scalar and sequencer RTL, the top
+and tile floorplan scripts, the tile constraints and every figure of
+sections 2, 4, 5, 7 and 8 were checked in full. The tile's sequencer and
+contribution path were read only where they meet the broadcast and result
+ports, and the congestion picture was read by pixel, so its heights are
+estimates.
