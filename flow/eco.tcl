@@ -34,6 +34,14 @@ proc read_extraction {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/$name.spef
+  annotate_extraction $name
+}
+
+# A cell replaced outside the repair commands leaves its nets marked for
+# estimation, and the next repair then stops with EST-0104. The estimate
+# and the SPEF are read again after such edits, which clears the marks.
+proc annotate_extraction {name} {
+  global out_dir
   estimate_parasitics -placement
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $out_dir/$name.spef] 1]
   read_spef $out_dir/$name.spef
@@ -197,6 +205,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   upsize_clock_drivers $clock_drivers
   replace_weak_repeaters
+  annotate_extraction eco_before_$round
   repair_design {*}[repair_design_margins]
   report_state "after repair_design"
   # Setup on the worst paths first, bounded, with a margin of
