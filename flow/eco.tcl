@@ -21,31 +21,41 @@ set clock_layers [split $::env(CLOCK_LAYERS) -]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 apply_padding
 
-# The timer reads the extraction in full only from the SPEF (see final.tcl).
-# The resizer estimates the nets that it changes only when a parasitics
-# source is set, and read_spef sets none: a net that a repair had split or
-# buffered then lost its extracted wires and was timed with none at all (a
-# 60 um net read 0.00 fF of wire after insert_buffer, against 10.45 fF
-# before). The placement estimate is therefore made first, which sets the
-# source, and the SPEF is read over it; every net that the repair changes
-# is then estimated on its Steiner tree, the others keep their extraction.
+# The timer reads the extraction in full only from the SPEF (see final.tcl)
 proc read_extraction {name} {
   global platform_dir out_dir
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/$name.spef
-  annotate_extraction $name
+  read_spef_file $out_dir/$name.spef
 }
 
-# A cell replaced outside the repair commands leaves its nets marked for
-# estimation, and the next repair then stops with EST-0104. The estimate
-# and the SPEF are read again after such edits, which clears the marks.
-proc annotate_extraction {name} {
-  global out_dir
-  estimate_parasitics -placement
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $out_dir/$name.spef] 1]
-  read_spef $out_dir/$name.spef
+proc read_spef_file {file} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
+  read_spef $file
   sta::set_path_divider /
+}
+
+# The resizer estimates the nets that it changes only when a parasitics
+# source is set, and read_spef sets none: a net that a repair had split or
+# buffered lost its extracted wires and was timed with none (a 60 um net
+# read 0.00 fF of wire after insert_buffer, against 10.45 fF before). The
+# placement estimate sets the source, and the SPEF is read over it, so that
+# the nets that the repair changes are estimated on their Steiner trees and
+# the others keep their extraction. With the platform's wire RC the
+# estimate read the 300 worst endpoints of the tile's ECO database 25 ps
+# better than the extraction (median), and a round gave back 38 ps on its
+# re-route (-20.5 to -58.9 ps). Signal wire resistance and capacitance
+# scaled by 1.2 read them 13 ps worse, so the estimate here scales them by
+# 1.13. It also clears the nets that a cell replacement outside the repair
+# commands marked, without which the repair stops with EST-0104.
+set wire_rc_scale 1.13
+proc annotate_extraction {name} {
+  global out_dir wire_rc_scale
+  set_wire_rc -signal -resistance [expr {3.23151e-2 * $wire_rc_scale}] \
+    -capacitance [expr {1.73323e-1 * $wire_rc_scale}]
+  estimate_parasitics -placement
+  read_spef_file $out_dir/$name.spef
 }
 
 proc report_state {tag} {
@@ -171,9 +181,10 @@ if {[info exists ::env(DROUTE_END_ITER)]} {
 
 # Each full re-route gave back 40 to 46 ps of the repaired slack on the tile
 # (+8.7 to -30.8 ps, +10.2 to -36.2 ps) while the repair timed the nets
-# that it changed with no wire (see read_extraction). With those nets
-# estimated, setup is repaired to 25 ps for what the re-route still moves.
-set setup_margin 25
+# that it changed with no wire (see annotate_extraction). With those nets
+# estimated, setup is repaired to 15 ps for what the re-route of the other
+# nets still moves.
+set setup_margin 15
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
@@ -209,7 +220,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_design {*}[repair_design_margins]
   report_state "after repair_design"
   # Setup on the worst paths first, bounded, with a margin of
-  # ECO_SETUP_MARGIN ps (default 40) for the re-route, then hold without
+  # ECO_SETUP_MARGIN ps (default 15) for the re-route, then hold without
   # taking setup slack (see cts.tcl), 5 ps over, as in the earlier stages,
   # since hold inside a block reads a few ps worse in flat timing than alone
   repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_passes 50
