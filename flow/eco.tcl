@@ -168,9 +168,11 @@ hold_cells_barred
 # A round repairs on the extracted wires of the last route, legalizes and
 # routes the tile again. The re-route moves wires and so timing once more
 # (-178 ps after repair read -236 ps after routing on the tile), so the
-# stage runs rounds until one finds nothing to repair, at most four
+# stage runs rounds until one finds nothing to repair, at most two
 # (ECO_ROUNDS sets another count), each on the wires of the one before.
-set rounds 4
+# Repair stalled at -42 to -50 ps on the lanes' result paths of the tile
+# in every round, so further rounds gain little.
+set rounds 2
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
 }
