@@ -29,11 +29,14 @@ STALL ?= 20
 # land where they are placed
 HISTORY_TILES := 0 5
 
+# Holds of result_ready long enough for a second answer to wait for room
+HOLD ?= 64
+
 BENCH := $(BUILD)/obj_$(LANES)/solver_tile_tb
 
-.PHONY: test cases history bench traces elaborate cells clean
+.PHONY: test cases history hold bench traces elaborate cells clean
 
-test: cases history
+test: cases history hold
 
 cases: traces $(BENCH)
 	@failed=0; \
@@ -42,6 +45,15 @@ cases: traces $(BENCH)
 	  echo "== $$(basename $$trace)"; \
 	  tile=$$(basename $$trace .hex | sed 's/.*_tile//'); \
 	  $(BENCH) +trace=$$trace +tile=$$tile +stall=$(STALL) +seed=1 || failed=1; \
+	done; \
+	exit $$failed
+
+hold: traces $(BENCH)
+	@failed=0; \
+	for trace in $(BUILD)/traces/*.hex; do \
+	  echo "== $$(basename $$trace .hex) with holds"; \
+	  tile=$$(basename $$trace .hex | sed 's/.*_tile//'); \
+	  $(BENCH) +trace=$$trace +tile=$$tile +stall=$(STALL) +seed=1 +hold=$(HOLD) || failed=1; \
 	done; \
 	exit $$failed
 

@@ -9,6 +9,7 @@ module solver_tile_tb;
   localparam int MAX_ITEMS = 1 << 20;
   localparam int TIMEOUT = 200000;
   localparam int REPORT_LIMIT = 10;
+  localparam int HOLD_SHARE = 10;
 
   localparam logic [3:0] ITEM_CONTRIBUTION = 4'h1;
   localparam logic [3:0] ITEM_BROADCAST = 4'h2;
@@ -18,6 +19,7 @@ module solver_tile_tb;
   localparam logic [3:0] ITEM_END = 4'hF;
 
   localparam logic [1:0] KIND_COMMAND = 2'd2;
+  localparam logic [1:0] KIND_REQUEST = 2'd3;
   localparam string COMMAND_NAMES [8] = '{"clear", "invert", "start", "product", "dot_pq",
                                           "update", "final_x", "dot_xg"};
 
@@ -94,9 +96,35 @@ module solver_tile_tb;
   // Result checker
   // ---------------------------------------------------------------------------
 
+  // With +hold=N, one offered beat in ten starts a hold of result_ready for
+  // N cycles. No random number is drawn for it without +hold, so the other
+  // runs keep their stalls.
+  int hold_cycles;
+  int hold_left;
+  int holds;
+  int hold_requests;
+  int held_requests;
+
   always @(posedge clk) begin
     if (rst_n) begin
-      result_ready <= ($urandom_range(99) >= stall_percent);
+      if (hold_left != 0 && bcast_valid && bcast_kind == KIND_REQUEST && bcast_index[2:0] == tile_id) begin
+        hold_requests++;
+        if (hold_requests > 1) begin
+          held_requests++;
+        end
+      end
+
+      if (hold_left != 0) begin
+        hold_left--;
+        result_ready <= 1'b0;
+      end else if (hold_cycles != 0 && result_valid && $urandom_range(99) < HOLD_SHARE) begin
+        hold_left = hold_cycles - 1;
+        hold_requests = 0;
+        holds++;
+        result_ready <= 1'b0;
+      end else begin
+        result_ready <= ($urandom_range(99) >= stall_percent);
+      end
     end
     if (result_valid && result_ready) begin
       if (expected.size() == 0) begin
@@ -297,6 +325,9 @@ module solver_tile_tb;
     if (!$value$plusargs("cover=%s", cover_name)) begin
       cover_name = "";
     end
+    if (!$value$plusargs("hold=%d", hold_cycles)) begin
+      hold_cycles = 0;
+    end
     gap_cycles = 0;
     resets = 0;
     tile_id = 3'(tile_number);
@@ -308,6 +339,10 @@ module solver_tile_tb;
     last_answer = 0;
     walk_cycles = 0;
     walks = 0;
+    hold_left = 0;
+    holds = 0;
+    hold_requests = 0;
+    held_requests = 0;
 
     for (int n = 0; n < MAX_ITEMS; n++) begin
       items[n] = {ITEM_END, 252'd0};
@@ -383,6 +418,13 @@ module solver_tile_tb;
       end
     end else if (cover_name != "") begin
       $fatal(1, "unknown +cover=%s", cover_name);
+    end
+    if (hold_cycles != 0) begin
+      $display("COVER holds %0d, own requests sent behind another in one hold %0d", holds, held_requests);
+      if (held_requests == 0) begin
+        $display("0 passed, 1 failed");
+        $fatal(1, "no hold saw two own requests");
+      end
     end
     if (mismatches != 0 || received != sent_results) begin
       $display("0 passed, 1 failed");
