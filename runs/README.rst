@@ -300,3 +300,15 @@ below, oldest first.
      - 0 router violations, 0 deck violations
      - 11,169 without macros
      - ``8aa8018``, flow ``01b9838``, ECO ``730f88a``
+   * - ``solver_tile_eco_estimates.rst``
+     - tile
+     - two ECO rounds with estimated changed nets on the ECO database of the
+       rebuild, GDS, sign-off run; the make run of the stage crashed in its
+       second detailed route
+     - -26.1 at SS (-73.1 before, -56.5 after the first round)
+     - -0.40
+     - +1.6 ps, 0 endpoints
+     - not run
+     - 0 router violations, 0 deck violations, 1 open net
+     - 11,097 without macros
+     - ``8aa8018``, flow ``ae537cd``, ECO ``4c00fd1``
