@@ -86,7 +86,10 @@ TILE_SETTINGS := PERIOD_PS=$(PERIOD_PS) TILE_OUTLINE="$(TILE_OUTLINE)" SIGNAL_LA
 TILE_ENV      := DESIGN=solver_tile OUT_DIR=$(TILE) BUILD_DIR=$(BUILD) $(TILE_SETTINGS) \
                  SDC_FILES=constraints/solver_tile_func.sdc
 
-$(TILE)/synth.stamp: flow/synth.tcl flow/platform.tcl flow/abc_speed.script designs/solver_tile.json $(TILE_RTL) FORCE | $(BUILD)
+# The synthesis stamps hash the RTL files that the design's JSON lists and
+# the list itself, not the JSON, which also holds the bench's file list:
+# a change to the bench alone then leaves the synthesized netlist standing.
+$(TILE)/synth.stamp: flow/synth.tcl flow/platform.tcl flow/abc_speed.script $(TILE_RTL) FORCE | $(BUILD)
 	$(call stamp,$(TILE_RTL) $(TILE_SETTINGS))
 $(TILE)/synth.v: $(TILE)/synth.stamp
 	@mkdir -p $(TILE)/logs
@@ -242,7 +245,7 @@ TOP_ENV      := DESIGN=solver_top OUT_DIR=$(TOP) BUILD_DIR=$(BUILD) $(TOP_SETTIN
                 SDC_FILES=constraints/solver_top_func.sdc
 
 # The tile stands as a black box with the ports of its RTL
-$(TOP)/synth.stamp: flow/synth.tcl flow/platform.tcl flow/abc_speed.script design.json $(TOP_RTL) FORCE | $(BUILD)
+$(TOP)/synth.stamp: flow/synth.tcl flow/platform.tcl flow/abc_speed.script $(TOP_RTL) FORCE | $(BUILD)
 	$(call stamp,$(TOP_RTL) $(TOP_SETTINGS))
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	@mkdir -p $(TOP)/logs
