@@ -338,4 +338,6 @@ whose run has not been made is open.
        step (direct broadcast, result half-chains) took overflow from
        403,365 to 337,574 and the worst own-logic cut from 1,390 to 975
        nets (Run: Top with Direct Broadcast and Result Half-Chains); the
-       control column is not built (open)
+       control column held through placement on that netlist raised it to
+       667,580 (Run: Top Control Column Held Through Placement), so the
+       narrow scalar ports come first (open)

@@ -583,6 +583,13 @@ On the same tile views, the step took the global-route overflow from
 403,365 to 337,574 and the worst own-logic cut from 1,390 to 975 nets, and
 setup at global route from -1,047.0 to -1,227.5 ps (Run: Top with Direct
 Broadcast and Result Half-Chains). The reorder buffer and the launch
-register still stretch along the spine. The control column of section 3.3,
-the move of the configuration and cost registers and the top clock plan
-are the next steps, and no floorplan change of section 9 has been made.
+register still stretch along the spine.
+
+The control column of section 3.3 was then placed on this netlist with
+every group held in its box up to global route (Run: Top Control Column
+Held Through Placement). The groups held, but overflow rose to 667,580 and
+setup at global route to -2,798.2 ps, because the scalar unit's 696 port
+wires, the decoder link and the output link joined the separated groups
+along the spine. The column therefore waits for the narrow scalar ports
+and the move of the configuration and cost registers, which are RTL
+changes, and the top clock plan follows them.

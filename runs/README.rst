@@ -397,6 +397,16 @@ below, oldest first.
      - not run
      - about 5,843 (design area less tiles)
      - ``7604872`` on the flow of ``62cf8f9``
+   * - ``top_column.rst``
+     - top
+     - global route with the control column held through placement
+     - -2,798.2 at global route
+     - -983.5
+     - -405.2 ps at global route
+     - 667,580
+     - not run
+     - not recorded
+     - ``b84ad3a`` with the column scripts (not committed)
    * - ``solver_tile_eco_extract.rst`` (2x bound)
      - tile
      - rebuild to route; ECO round 1 with a detour bound of twice the box,
