@@ -236,7 +236,7 @@ proc record_state {} {
 # Repair on the extracted wires of the last route and legalization of the
 # new and resized cells; the global route is left open (incremental) for
 # the caller to close
-proc repair_and_legalize {spef margin clock_drivers global_routed} {
+proc repair_and_legalize {spef margin clock_drivers global_routed slew_names} {
   global block place_before
   if {$global_routed} {
     global_route -start_incremental
@@ -246,6 +246,13 @@ proc repair_and_legalize {spef margin clock_drivers global_routed} {
   annotate_extraction $spef
   repair_design {*}[repair_design_margins]
   report_state "after repair_design"
+  # Inserted with the incremental global route open, the repeaters stopped
+  # the next repair with GRT-0703, so they wait for a round without it
+  if {$global_routed} {
+    puts "eco: slew repeaters left to a round without global route"
+  } else {
+    puts "eco: [slew_repeaters $slew_names] slew repeaters"
+  }
   # Setup on the worst paths first, bounded, with a margin of $margin ps
   # for the route of the changed nets, then hold without taking setup
   # slack (see cts.tcl), 5 ps over, as in the earlier stages, since hold
@@ -457,14 +464,56 @@ proc route_detailed {} {
 # box of its pins on M1 to M6. The detailed router then routes it directly,
 # and in trial s the route read 29 ps better than the repair's estimate.
 proc guide_changed {nets} {
+  global repeater_guides
+  set boxed {}
+  set along {}
   foreach net $nets {
     foreach guide [$net getGuides] {
       odb::dbGuide_destroy $guide
     }
+    if {[dict exists $repeater_guides [$net getName]]} {
+      lappend along $net
+    } elseif {[pin_count $net] >= 2} {
+      lappend boxed $net
+    }
   }
-  set boxed [lsearch -all -inline -not [lmap net $nets {expr {[pin_count $net] >= 2 ? $net : ""}}] {}]
   guide_by_hand $boxed {M1 M2 M3 M4 M5 M6}
   puts "eco: [llength $boxed] changed nets guided over the box of their pins, no global route"
+  foreach net $along {
+    guide_along_route $net
+  }
+}
+
+# Both nets of a slew repeater keep the guides of the net that it split,
+# which the global router had sent round the macro column, and get guides
+# on M1 to M6 over the repeater and two routing cells round it. Routed
+# inside their pin boxes, the three nets of the rebuilt tile stalled the
+# detailed router (third iteration at 18 violations for over 15 minutes).
+set repeater_guides {}
+proc guide_along_route {net} {
+  global block repeater_guides
+  lassign [dict get $repeater_guides [$net getName]] saved cell
+  foreach guide $saved {
+    lassign $guide layer via x0 y0 x1 y1
+    odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set die [$block getDieArea]
+  set box [[$block findInst $cell] getBBox]
+  set x0 [expr {max(0, ([$box xMin] / $step_x - 2) * $step_x)}]
+  set y0 [expr {max(0, ([$box yMin] / $step_y - 2) * $step_y)}]
+  set x1 [expr {min([$die xMax], ([$box xMax] / $step_x + 3) * $step_x)}]
+  set y1 [expr {min([$die yMax], ([$box yMax] / $step_y + 3) * $step_y)}]
+  set layers [lmap name {M1 M2 M3 M4 M5 M6} {$tech findLayer $name}]
+  foreach layer $layers via [concat [lrange $layers 1 end] [lindex $layers end]] {
+    odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  puts "eco: [$net getName] guided along the route of the net that $cell split ([llength $saved] guides)"
 }
 
 # Routed length of a net's wire in database units
@@ -514,6 +563,268 @@ proc detoured_nets {} {
   return $nets
 }
 
+# Nets whose loads break the slew limit, with those pins, from a report of
+# report_check_types -max_slew -violators; every line of its slew section
+# must read as a violating pin, and their count must match the timer's
+proc slew_violation_nets {report} {
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set section 0
+  set pins 0
+  set names {}
+  foreach line $lines {
+    if {[regexp {^max slew} $line]} { set section 1; continue }
+    if {!$section} continue
+    if {[regexp {^max (capacitance|fanout)} $line]} break
+    if {[regexp {^\s*$} $line] || [regexp {^Pin\s+Limit} $line] || [regexp {^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      error "eco: line of $report not read: '$line'"
+    }
+    incr pins
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {[llength $net] != 1} {
+      error "eco: slew pin $pin of $report has no single net"
+    }
+    dict lappend names [get_full_name $net] $pin
+  }
+  if {$pins != [sta::max_slew_violation_count]} {
+    error "eco: $pins slew pins read from $report, the timer counts [sta::max_slew_violation_count]"
+  }
+  return $names
+}
+
+# Points of a net's wire as a graph, with the routed distance between
+# neighbouring points. The detailed router writes each segment as a path
+# of its own, whose ends can meet another segment inside its length, so
+# every segment is split at the points that lie on it. Vias join the
+# points of one place, and the points on one pin are joined too, since a
+# pin can join two pieces of wire.
+proc wire_graph {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set segments {}
+  set points {}
+  set last {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      dict set points $point 1
+      if {[llength $last] && $point ne $last} {
+        lappend segments [list $last $point]
+      }
+      set last $point
+    } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                               $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    }
+  }
+  set edges {}
+  foreach segment $segments {
+    lassign $segment from to
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set on {}
+    foreach point [dict keys $points] {
+      lassign $point x y
+      if {$x >= min($x0, $x1) && $x <= max($x0, $x1) && $y >= min($y0, $y1) && $y <= max($y0, $y1)} {
+        lappend on [list [expr {abs($x - $x0) + abs($y - $y0)}] $point]
+      }
+    }
+    set on [lsort -integer -index 0 $on]
+    foreach first [lrange $on 0 end-1] second [lrange $on 1 end] {
+      set length [expr {[lindex $second 0] - [lindex $first 0]}]
+      dict lappend edges [lindex $first 1] [list [lindex $second 1] $length]
+      dict lappend edges [lindex $second 1] [list [lindex $first 1] $length]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set on {}
+    foreach point [dict keys $edges] {
+      lassign $point x y
+      if {$x >= [$box xMin] - 50 && $x <= [$box xMax] + 50 && $y >= [$box yMin] - 50 && $y <= [$box yMax] + 50} {
+        lappend on $point
+      }
+    }
+    foreach point [lrange $on 1 end] {
+      set first [lindex $on 0]
+      set length [expr {abs([lindex $point 0] - [lindex $first 0]) + abs([lindex $point 1] - [lindex $first 1])}]
+      dict lappend edges $point [list $first $length]
+      dict lappend edges $first [list $point $length]
+    }
+  }
+  return $edges
+}
+
+proc nearest_point {edges x y} {
+  set best {}
+  set best_distance {}
+  foreach point [dict keys $edges] {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Routed distance and previous point of every point from the source
+proc wire_distances {edges source} {
+  set distance [dict create $source 0]
+  set previous [dict create]
+  set open [list $source]
+  while {[llength $open]} {
+    set current [lindex $open 0]
+    foreach point $open {
+      if {[dict get $distance $point] < [dict get $distance $current]} { set current $point }
+    }
+    set open [lsearch -all -inline -not -exact $open $current]
+    foreach edge [dict get $edges $current] {
+      lassign $edge point length
+      set through [expr {[dict get $distance $current] + $length}]
+      if {![dict exists $distance $point] || $through < [dict get $distance $point]} {
+        dict set distance $point $through
+        dict set previous $point $current
+        lappend open $point
+      }
+    }
+  }
+  return [list $distance $previous]
+}
+
+# The repair estimates a net on its Steiner tree, so a net whose extracted
+# slew breaks the limit only because its route runs round a macro column
+# looks short to it and is left alone. Routed again inside the boxes of
+# their pins, three such nets stalled the detailed router (third iteration
+# at 34 violations for over 15 minutes). A net of
+# that kind that repair_design left unchanged, routed over 1.5 times its
+# pin box plus 5 um, therefore gets a repeater of its driver's cell at the
+# middle of its route to the farthest violating pin, which drives every pin
+# beyond that point.
+proc slew_repeaters {names} {
+  set added 0
+  dict for {name pins} $names {
+    if {[catch {slew_repeater $name $pins} result]} {
+      puts "eco: slew net $name left as it is: $result"
+      continue
+    }
+    incr added $result
+  }
+  return $added
+}
+
+proc slew_repeater {name pins} {
+  global block pins_before
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} { return 0 }
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} { return 0 }
+  set box [$net getTermBBox]
+  set pin_box [expr {[$box dx] + [$box dy] + 5 * $dbu}]
+  set length [wire_length $net]
+  puts "eco: slew net $name left by repair_design, routed [format %.1f [expr {double($length) / $dbu}]] um\
+    over a pin box of [format %.1f [expr {double($pin_box) / $dbu}]] um"
+  if {$length <= 1.5 * $pin_box} { return 0 }
+
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    dict set loads [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $iterm
+  }
+  set sta_pins {}
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    dict set sta_pins [string map {\\ {}} [get_full_name $pin]] $pin
+  }
+  if {$driver eq {} || [dict size $sta_pins] != [dict size $loads] + 1} {
+    error "eco: slew net $name has no driver or its pins differ between the database and the timer"
+  }
+  set edges [wire_graph $net]
+  lassign [$driver getAvgXY] ok x y
+  lassign [wire_distances $edges [nearest_point $edges $x $y]] distance previous
+
+  # Farthest violating pin and the middle of the route to it. A driver
+  # that breaks the limit itself counts every load pin as violating.
+  set far {}
+  set violating [lmap pin $pins {string map {\\ {}} $pin}]
+  set violating [lsearch -all -inline -not -exact $violating \
+    [string map {\\ {}} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+  if {![llength $violating]} {
+    set violating [dict keys $loads]
+  }
+  foreach pin $violating {
+    if {![dict exists $loads $pin]} {
+      error "eco: slew pin $pin is not a pin of $name"
+    }
+    set iterm [dict get $loads $pin]
+    lassign [$iterm getAvgXY] ok x y
+    set point [nearest_point $edges $x $y]
+    if {![dict exists $distance $point]} {
+      set far {}
+      break
+    }
+    if {$far eq {} || [dict get $distance $point] > [dict get $distance $far]} { set far $point }
+  }
+  if {$far eq {}} {
+    puts "eco: slew net $name, a violating pin is not joined to its driver in the wire's graph"
+    return 0
+  }
+  if {[dict get $distance $far] < 20 * $dbu} {
+    puts "eco: slew net $name, its farthest violating pin lies under 20 um along the route"
+    return 0
+  }
+  set half [expr {[dict get $distance $far] / 2.0}]
+  set point $far
+  while {[dict get $distance [dict get $previous $point]] > $half} {
+    set point [dict get $previous $point]
+  }
+  set before [dict get $previous $point]
+  set share [expr {($half - [dict get $distance $before]) / double([dict get $distance $point] - [dict get $distance $before])}]
+  set middle_x [expr {[lindex $before 0] + $share * ([lindex $point 0] - [lindex $before 0])}]
+  set middle_y [expr {[lindex $before 1] + $share * ([lindex $point 1] - [lindex $before 1])}]
+
+  # Pins whose route passes the middle
+  set beyond {}
+  dict for {pin iterm} $loads {
+    lassign [$iterm getAvgXY] ok x y
+    set step [nearest_point $edges $x $y]
+    while {$step ne $point && [dict exists $previous $step]} {
+      set step [dict get $previous $step]
+    }
+    if {$step eq $point} { lappend beyond [dict get $sta_pins $pin] }
+  }
+  # A driver that is no buffer gets a BUFx12f of its own threshold voltage
+  set cell [[[$driver getInst] getMaster] getName]
+  if {![string match BUF* $cell]} {
+    regexp {_ASAP7_75t_([A-Z]+)$} $cell -> flavour
+    set cell BUFx12f_ASAP7_75t_$flavour
+  }
+  set saved [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  if {![llength $saved]} {
+    error "net $name has no guides to follow"
+  }
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -net [get_nets $name] -load_pins $beyond \
+    -location [list [expr {$middle_x / $dbu}] [expr {$middle_y / $dbu}]] -buffer_name slew_repeater
+  set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $beyond 0]] -filter "direction == output"]]
+  global repeater_guides
+  dict set repeater_guides $name [list $saved [get_full_name $repeater]]
+  dict set repeater_guides [get_full_name [get_nets -of_objects [lindex $beyond 0]]] [list $saved [get_full_name $repeater]]
+  puts "eco: [get_full_name $repeater] ($cell) on $name at\
+    ([format %.1f [expr {$middle_x / $dbu}]] [format %.1f [expr {$middle_y / $dbu}]]) um,\
+    [format %.1f [expr {$half / $dbu}]] um along the route, driving [llength $beyond] of [dict size $loads] pins"
+  return 1
+}
+
 proc route_detours {} {
   set nets [detoured_nets]
   puts "eco: [llength $nets] detoured nets: [lrange [lmap net $nets {$net getName}] 0 19]"
@@ -549,6 +860,7 @@ for {set round $first_round} {$round < $first_round + $rounds} {incr round} {
   read_extraction eco_before_$round $extract_db
   report_state "routed (round $round)"
   report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before_$round.txt
+  set slew_names [slew_violation_nets $reports/eco_electrical_before_$round.txt]
   set clock_drivers [clock_slew_drivers]
   # A round with nothing to repair ends the stage
   if {![llength $clock_drivers] && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
@@ -559,7 +871,7 @@ for {set round $first_round} {$round < $first_round + $rounds} {incr round} {
   }
 
   set global_routed [expr {$round == 1 || $round <= $full_rounds}]
-  set locked [repair_and_legalize eco_before_$round [round_margin $round] $clock_drivers $global_routed]
+  set locked [repair_and_legalize eco_before_$round [round_margin $round] $clock_drivers $global_routed $slew_names]
   set changed [changed_nets]
   set destroyed 0
   if {$round <= $full_rounds} {
