@@ -352,7 +352,9 @@ proc unguided_nets {} {
 # therefore get guides on M1 to M4 over the box of their pins, widened by
 # one routing cell, for the detailed router only, and the rounds end after
 # that route.
-proc guide_by_hand {nets {names {M1 M2 M3 M4}}} {
+# Guides on the named layers over a box, widened by whole routing cells
+# on each side
+proc guide_box {net names box low high} {
   global block
   set tech [ord::get_db_tech]
   set layers [lmap name $names {$tech findLayer $name}]
@@ -362,16 +364,20 @@ proc guide_by_hand {nets {names {M1 M2 M3 M4}}} {
   set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
   set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
   set die [$block getDieArea]
+  set x0 [expr {max(0, ([$box xMin] / $step_x - $low) * $step_x)}]
+  set y0 [expr {max(0, ([$box yMin] / $step_y - $low) * $step_y)}]
+  set x1 [expr {min([$die xMax], ([$box xMax] / $step_x + $high) * $step_x)}]
+  set y1 [expr {min([$die yMax], ([$box yMax] / $step_y + $high) * $step_y)}]
+  foreach layer $layers via [concat [lrange $layers 1 end] [lindex $layers end]] {
+    odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  return "($x0 $y0) ($x1 $y1)"
+}
+
+proc guide_by_hand {nets {names {M1 M2 M3 M4}}} {
   foreach net $nets {
-    set box [$net getTermBBox]
-    set x0 [expr {max(0, ([$box xMin] / $step_x - 1) * $step_x)}]
-    set y0 [expr {max(0, ([$box yMin] / $step_y - 1) * $step_y)}]
-    set x1 [expr {min([$die xMax], ([$box xMax] / $step_x + 2) * $step_x)}]
-    set y1 [expr {min([$die yMax], ([$box yMax] / $step_y + 2) * $step_y)}]
-    foreach layer $layers via [concat [lrange $layers 1 end] [lindex $layers end]] {
-      odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
-    }
-    puts "eco: [$net getName] guided by hand over ($x0 $y0) ($x1 $y1) on [lindex $names 0] to [lindex $names end]"
+    set box [guide_box $net $names [$net getTermBBox] 1 2]
+    puts "eco: [$net getName] guided by hand over $box on [lindex $names 0] to [lindex $names end]"
   }
 }
 
@@ -497,22 +503,7 @@ proc guide_along_route {net} {
     lassign $guide layer via x0 y0 x1 y1
     odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
   }
-  set tech [ord::get_db_tech]
-  set grid [$block getGCellGrid]
-  set xs [$grid getGridX]
-  set ys [$grid getGridY]
-  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
-  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
-  set die [$block getDieArea]
-  set box [[$block findInst $cell] getBBox]
-  set x0 [expr {max(0, ([$box xMin] / $step_x - 2) * $step_x)}]
-  set y0 [expr {max(0, ([$box yMin] / $step_y - 2) * $step_y)}]
-  set x1 [expr {min([$die xMax], ([$box xMax] / $step_x + 3) * $step_x)}]
-  set y1 [expr {min([$die yMax], ([$box yMax] / $step_y + 3) * $step_y)}]
-  set layers [lmap name {M1 M2 M3 M4 M5 M6} {$tech findLayer $name}]
-  foreach layer $layers via [concat [lrange $layers 1 end] [lindex $layers end]] {
-    odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
-  }
+  guide_box $net {M1 M2 M3 M4 M5 M6} [[$block findInst $cell] getBBox] 2 3
   puts "eco: [$net getName] guided along the route of the net that $cell split ([llength $saved] guides)"
 }
 
