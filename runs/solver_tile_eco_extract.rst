@@ -334,3 +334,82 @@ slew pins lie on ``net514`` (two pins), ``net535`` (two) and ``net538``
 capacitance row is removed from the pending list, and the run's figures
 are the tile's record in runs/signoff.csv.
 
+
+10 Slew Repeaters
+=================
+
+The five slew pins of section 9 lie on three BUFx16f repeater nets that
+``repair_design`` leaves alone in every round, because it times a net on
+its Steiner tree, and their Steiner trees span pin boxes of 120 to 126 um
+while their routes run round the macro columns. Round 2 of the rebuild
+read them as follows (routed length from the wire, pin box as half
+perimeter plus 5 um).
+
+=========  ====  ===============  ==============  ================
+Net        Pins  Routed (um)      Pin box (um)    Worst slew (ns)
+=========  ====  ===============  ==============  ================
+``net514``    5            349.1           126.0  0.645
+``net535``    4            245.3           120.2  0.472
+``net538``    5            247.6           129.4  0.340
+=========  ====  ===============  ==============  ================
+
+``net514`` runs 92 um on M3 and 72 um on M4 of its 349 um. Three ways of
+mending them were tried, all on the route of the rebuild at ``7ea423c``
+with 12 threads:
+
+* Routing them again inside their pin boxes, with the 41 detoured nets of
+  round 1 (44 nets): the detailed route stalled in its third iteration at
+  40% with 34 violations, on one thread at 26 GB, and was stopped after
+  more than 10 minutes.
+* A repeater at the middle of each route, inserted in round 1 while the
+  incremental global route is open: the setup repair that follows stopped
+  with GRT-0703 (no segment connects to the pin position).
+* The same repeaters in round 2, both new nets guided over their pin
+  boxes: the detailed route stalled at 50% of its third iteration with 18
+  violations for 15 minutes and was stopped.
+
+The ECO now reads the nets of the slew pins from the report of each round
+(the report's count must equal the timer's, and a line that does not read
+as a violating pin stops the round; a copy with a stray line and one with
+a wrong count both stopped it). In a round without global route, a net
+that ``repair_design`` left unchanged and whose route is over 1.5 times
+its pin box gets a repeater at the middle of its route to the farthest
+violating pin, of the driver's cell when that is a buffer and BUFx12f of
+the driver's threshold voltage otherwise, driving every pin beyond that
+point. Both nets keep the global-route guides of the net that they split,
+which the router had routed before, and get guides on M1 to M6 over the
+repeater. The route's graph is built from the wire's segments, split
+where another segment ends on them, and joined at pins.
+
+Round 1 repeated section 9 to the endpoint (-46.9 ps). Round 2 inserted
+the three repeaters at (64.2, 20.3), (77.8, 4.7) and (47.0, 42.9) um,
+routed 758 changed nets with 0 violations and ended at -5.8 ps (5
+endpoints), hold +2.1 ps, 0 slew and 0 capacitance pins. Round 3 read the
+same -5.8 ps and crashed in its setup repair::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+     4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+     6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
+
+so the rounds ended with round 2, as the Makefile provides for a later
+round that fails, and ``ECO_ROUNDS`` stays at 2. Why the global router's
+callback runs in a session that never routes globally was not found.
+Rounds 2 and 3 ran with the Makefile's command for a round on make's
+round-1 database of the same ECO code, so that round 1 (38 minutes) was
+not repeated. The figures before and after are listed in the following
+table.
+
+==================================  ====================  ====================
+Figure                              Section 9             Slew repeaters
+==================================  ====================  ====================
+setup after the ECO, extracted      -7.3 ps (5)           -5.8 ps (5)
+hold after the ECO                  +2.1 ps               +2.1 ps
+slew pins, capacitance pins         5, 0                  0, 0
+``make final-tile`` setup, TNS      -7.26 ps, -14.6 ps    -5.77 ps, -14.3 ps
+==================================  ====================  ====================
+
+The worst path is still ``sequencer.invert_lanes`` to
+``product.lane_a[18]``, with an INVx1 at 137.6 ps and a BUFx2 at
+91.1 ps on it, which a third round would have resized.
