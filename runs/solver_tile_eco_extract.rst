@@ -413,3 +413,19 @@ slew pins, capacitance pins         5, 0                  0, 0
 The worst path is still ``sequencer.invert_lanes`` to
 ``product.lane_a[18]``, with an INVx1 at 137.6 ps and a BUFx2 at
 91.1 ps on it, which a third round would have resized.
+
+``signoff run signoff/solver_tile.toml -j 14 --record`` on the database of
+round 2 (31 minutes, tests of commit ``7df49d0``) ended::
+
+    OPEN  slack        35 of 36 items passed, 232 s
+          fail setup/func/SS: -0.005773 ns (at least 0),
+          sequencer.invert_lanes$_SDFF_PN0_/QN to
+          product.lane_a[18]$_DFF_P_/D; 3 of 21037 endpoints miss, by
+          0.01042 ns in all
+    SIGNOFF OPEN solver_tile (not signed off): 27 passed; open: slack
+
+Electrical, routing, LVS, drc, rtl, equiv, gatesim, mutants, clocks, hold
+(+2.06 ps), IR drop and power (59.29 mW, an estimate on the typical-only
+SRAM views) passed. A first run on the same database failed electrical
+only because the slew row was still pending, and was stopped. ``make
+check-layout-tile`` read as in section 9.
