@@ -429,3 +429,14 @@ below, oldest first.
      - 0 router violations, 0 deck violations
      - 11,220
      - ``7ea423c``, ECO ``87fb19a``
+   * - ``solver_tile_eco_extract.rst`` (slew repeaters)
+     - tile
+     - ECO rounds 2 and 3 on round 1 of the rebuild, round 2 with slew
+       repeaters; round 3 crashed in its setup repair; sign-off run
+     - -5.8 after round 2; -5.77 at sign-off
+     - -0.01
+     - +2.1 ps, 0 endpoints
+     - 7
+     - 0 router violations, 0 deck violations
+     - 11,093
+     - ``7ea423c``, ECO ``882c3d0``
