@@ -188,7 +188,7 @@ $(TILE)/route.odb: $(TILE)/route.stamp
 # session of its own, up to ECO_ROUNDS, and the rounds end at one that
 # finds nothing to repair. A later round that fails ends the rounds with
 # the database of the round before.
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 3
 $(TILE)/eco.stamp: $(COMMON_FLOW) flow/eco.tcl flow/extract.tcl $(TILE_SDC) $(TILE)/route.odb FORCE
 	$(call stamp,$(TILE_SETTINGS) ECO_ROUNDS=$(ECO_ROUNDS))
 $(TILE)/eco.odb: $(TILE)/eco.stamp

@@ -257,12 +257,17 @@ proc repair_and_legalize {spef margin clock_drivers global_routed slew_names} {
   # for the route of the changed nets, then hold without taking setup
   # slack (see cts.tcl), 5 ps over, as in the earlier stages, since hold
   # inside a block reads a few ps worse in flat timing than alone
-  repair_timing -setup -setup_margin $margin -repair_tns 20 -max_passes 50
-  report_state "after setup repair"
-  hold_cells_free
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-  hold_cells_barred
-  report_state "after hold repair"
+  if {$::env(ECO_ROUND) >= 3} {
+    size_paths $margin
+    report_state "after sizing"
+  } else {
+    repair_timing -setup -setup_margin $margin -repair_tns 20 -max_passes 50
+    report_state "after setup repair"
+    hold_cells_free
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+    hold_cells_barred
+    report_state "after hold repair"
+  }
   # Cells that the repair left alone are locked, so that the legalizer
   # moves only new and resized cells; they return to PLACED afterwards
   set locked_insts {}
@@ -280,6 +285,86 @@ proc repair_and_legalize {spef margin clock_drivers global_routed slew_names} {
   }
   check_placement -verbose
   return [llength $locked_insts]
+}
+
+# On the database of round 2 every repair_timing move that swaps a cell
+# crashed in the global router's database callback (signal 11 in
+# addDirtyNet, also in a session of its own), and replace_cell did not.
+# From round 3 on, setup is therefore repaired by swapping the slowest
+# stage of each failing path for a faster cell of the same function (the
+# same size at a lower threshold voltage, else the next size up), until
+# the margin is met or a pass changes nothing. Hold is left as it stands.
+proc faster_cell {cell} {
+  set master [get_property $cell ref_name]
+  if {![regexp {^([A-Za-z0-9]+)x(p?[0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master -> family size flavour]} {
+    return {}
+  }
+  set faster [dict get {R L L SL SL {}} $flavour]
+  if {$faster ne {} && [llength [get_lib_cells -quiet */${family}x${size}_ASAP7_75t_$faster]]} {
+    return ${family}x${size}_ASAP7_75t_$faster
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set next {}
+  foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$flavour] {
+    set name [get_name $lib_cell]
+    if {[get_property $lib_cell dont_use]} continue
+    set cell_area [get_property $lib_cell area]
+    if {$cell_area > $area && ($next eq {} || $cell_area < [lindex $next 1])} {
+      set next [list $name $cell_area]
+    }
+  }
+  return [lindex $next 0]
+}
+
+proc size_paths {margin} {
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    if {[sta::worst_slack_cmd max] * 1e12 >= $margin} break
+
+    # Slowest swappable stage of each failing path, read before any swap,
+    # since a timing update invalidates the paths found
+    set cells {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max $margin -sort_by_slack] {
+      set slowest {}
+      set slowest_delay 0
+      set last {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "output" && $last ne {}} {
+          set cell [get_cells -of_objects $pin]
+          if {[faster_cell $cell] ne {} && $arrival - $last > $slowest_delay} {
+            set slowest $cell
+            set slowest_delay [expr {$arrival - $last}]
+          }
+        }
+        set last $arrival
+      }
+      if {$slowest ne {}} {
+        dict set cells [get_full_name $slowest] $slowest
+      }
+    }
+
+    # A swap stays only if it raises the worst slack, or the total
+    # negative slack without lowering the worst
+    set kept 0
+    dict for {name cell} $cells {
+      set master [get_property $cell ref_name]
+      set faster [faster_cell $cell]
+      set worst [sta::worst_slack_cmd max]
+      set total [sta::total_negative_slack_cmd max]
+      replace_cell $cell $faster
+      set worst_after [sta::worst_slack_cmd max]
+      set total_after [sta::total_negative_slack_cmd max]
+      if {$worst_after > $worst + 1e-14 || ($worst_after >= $worst && $total_after > $total + 1e-14)} {
+        puts "eco: $name $master to $faster"
+        incr kept
+      } else {
+        replace_cell $cell $master
+      }
+    }
+    report_state "after sizing pass $pass"
+    if {!$kept} break
+  }
 }
 
 # Nets whose pins changed or which reach a cell that was added, moved,
