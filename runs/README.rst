@@ -440,3 +440,13 @@ below, oldest first.
      - 0 router violations, 0 deck violations
      - 11,093
      - ``7ea423c``, ECO ``882c3d0``
+   * - ``solver_tile_eco_extract.rst`` (round 3 swaps)
+     - tile
+     - ECO round 3 by cell swaps on round 2, GDS, sign-off run
+     - +1.4 after round 3; +1.36 at sign-off (SIGNOFF PASS)
+     - 0
+     - +1.67 ps at sign-off, 0 endpoints
+     - 7
+     - 0 router violations, 0 deck violations
+     - 11,093
+     - ``7ea423c``, ECO ``ff13ae4``

@@ -394,25 +394,11 @@ same -5.8 ps and crashed in its setup repair::
      6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
 
 so the rounds ended with round 2, as the Makefile provides for a later
-round that fails, and ``ECO_ROUNDS`` stays at 2. Why the global router's
-callback runs in a session that never routes globally was not found.
-Rounds 2 and 3 ran with the Makefile's command for a round on make's
-round-1 database of the same ECO code, so that round 1 (38 minutes) was
-not repeated. The figures before and after are listed in the following
-table.
-
-==================================  ====================  ====================
-Figure                              Section 9             Slew repeaters
-==================================  ====================  ====================
-setup after the ECO, extracted      -7.3 ps (5)           -5.8 ps (5)
-hold after the ECO                  +2.1 ps               +2.1 ps
-slew pins, capacitance pins         5, 0                  0, 0
-``make final-tile`` setup, TNS      -7.26 ps, -14.6 ps    -5.77 ps, -14.3 ps
-==================================  ====================  ====================
-
-The worst path is still ``sequencer.invert_lanes`` to
-``product.lane_a[18]``, with an INVx1 at 137.6 ps and a BUFx2 at
-91.1 ps on it, which a third round would have resized.
+round that fails. Rounds 2 and 3 ran with the Makefile's command for a
+round on make's round-1 database of the same ECO code, so that round 1
+(38 minutes) was not repeated. The worst path was still
+``sequencer.invert_lanes`` to ``product.lane_a[18]``, with an INVx1 at
+137.6 ps and a BUFx2 at 91.1 ps on it.
 
 ``signoff run signoff/solver_tile.toml -j 14 --record`` on the database of
 round 2 (31 minutes, tests of commit ``7df49d0``) ended::
@@ -429,3 +415,60 @@ Electrical, routing, LVS, drc, rtl, equiv, gatesim, mutants, clocks, hold
 SRAM views) passed. A first run on the same database failed electrical
 only because the slew row was still pending, and was stopped. ``make
 check-layout-tile`` read as in section 9.
+
+11 Round 3 by Cell Swaps
+========================
+
+The crash of round 3 reproduced in a session of its own on the round-2
+database with ``repair_design`` and ``repair_timing -setup`` (5 minutes,
+one thread), also with ``-skip_vt_swap -skip_crit_vt_swap``, and also
+after the guides of the six repeater nets were destroyed. Every net of
+two or more pins has guides. ``replace_cell`` after ``repair_design``
+did not crash, and one INVx1 to INVx2 swap on the worst path read
+-3.55 ps. Why the global router's callback fails inside
+``repair_timing`` was not found.
+
+From round 3 on, the ECO therefore repairs setup by its own swaps: the
+slowest stage of each of the 20 worst failing paths is given the same
+cell at a lower threshold voltage, or else the next size up, and a swap
+stays only if it raises the worst slack, or the total negative slack
+without lowering the worst, until a pass keeps none. A first version
+that kept every swap (margin 5 ps) drove setup from -5.8 to -25.2 ps by
+ever larger buffers and was stopped before its route. Hold is not
+repaired in these rounds. Round 3 swapped six cells (``_071406_`` INVx1
+to LVT, ``_129838_``, ``_129417_``, ``_129046_`` and ``_128943_`` to SLVT,
+``_103614_`` BUFx2 to BUFx3), read +1.0 ps on the estimate, routed 26
+nets with 0 violations and ended at +1.4 ps extracted, hold +2.1 ps, no
+slew or capacitance pin. It ran with the Makefile's round command on the
+round-2 database, and ``ECO_ROUNDS`` is 3 (commit ``ff13ae4``). The
+figures of the rounds are listed in the following table.
+
+==================================  ====================  ====================  ====================
+Figure                              Section 9             Round 2, repeaters    Round 3, swaps
+==================================  ====================  ====================  ====================
+setup after the ECO, extracted      -7.3 ps (5)           -5.8 ps (5)           +1.4 ps
+hold after the ECO                  +2.1 ps               +2.1 ps               +2.1 ps
+slew pins, capacitance pins         5, 0                  0, 0                  0, 0
+``make final-tile`` setup, hold     -7.26 ps, +2.11 ps    -5.77 ps, +2.11 ps    +1.36 ps, +2.12 ps
+==================================  ====================  ====================  ====================
+
+
+``signoff run signoff/solver_tile.toml -j 14 --record`` on the database of
+round 3 (36 minutes, tests of commit ``b8cd075``) ended::
+
+    PASS  electrical   13 of 13 items passed, 210 s
+    PASS  slack        36 of 36 items passed, 217 s
+    PASS  ir           2 of 2 items passed, 2160 s
+    SIGNOFF PASS solver_tile: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+with setup +1.357 ps and hold +1.667 ps, power 59.29 mW (an estimate on
+the typical-only SRAM views), and routing, LVS, drc, rtl, equiv, gatesim
+and mutants passing. Its figures are the tile's record in
+runs/signoff.csv. ``make check-layout-tile`` on the same database failed
+clock-layers (89 segments over 1 um off M5 and M6 on 54 nets, 1 to 3.9 um
+on M3 and M4 beside the pins of the tree's buffers and gates) and passed
+reserved tracks, padding, skew (54.0 ps), utilization (64.6%) and SLVT
+share (13.6%). Of the 89 segments, 32 lie within 0.3 um of an M5 strap,
+against 197 of the 1,066 trunk pins, so the straps account for part of
+them at most.
