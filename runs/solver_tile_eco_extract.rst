@@ -345,13 +345,13 @@ while their routes run round the macro columns. Round 2 of the rebuild
 read them as follows (routed length from the wire, pin box as half
 perimeter plus 5 um).
 
-=========  ====  ===============  ==============  ================
-Net        Pins  Routed (um)      Pin box (um)    Worst slew (ns)
-=========  ====  ===============  ==============  ================
-``net514``    5            349.1           126.0  0.645
-``net535``    4            245.3           120.2  0.472
-``net538``    5            247.6           129.4  0.340
-=========  ====  ===============  ==============  ================
+============  ====  ===========  ============  ===============
+Net           Pins  Routed (um)  Pin box (um)  Worst slew (ns)
+============  ====  ===========  ============  ===============
+``net514``    5     349.1        126.0         0.645
+``net535``    4     245.3        120.2         0.472
+``net538``    5     247.6        129.4         0.340
+============  ====  ===========  ============  ===============
 
 ``net514`` runs 92 um on M3 and 72 um on M4 of its 349 um. Three ways of
 mending them were tried, all on the route of the rebuild at ``7ea423c``
