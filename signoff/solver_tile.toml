@@ -22,7 +22,8 @@ gds   = "$layout/final.gds"
 [[extra_bench]]
 top      = "solver_tile_directed_tb"
 files    = ["tests/tile/solver_tile_directed_tb.sv"]
-plusargs = ["+test=answer_hold", "+test=stray_vector", "+test=pivots", "+test=next_p_ahead"]
+plusargs = ["+test=answer_hold", "+test=stray_vector", "+test=pivots", "+test=next_p_ahead",
+            "+test=zero_rows"]
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -31,6 +31,7 @@ module solver_tile_directed_tb;
   localparam logic [31:0] THREE_QUARTERS       = 32'h3F40_0000;
   localparam logic [31:0] MINUS_THREE_QUARTERS = 32'hBF40_0000;
   localparam logic [31:0] TINY                 = 32'h15F7_9688;
+  localparam logic [31:0] DAMPS_TO_ONE         = 32'h3F7F_BE88;
 
   localparam int TILE          = 5;
   localparam int RESET_CYCLES  = 16;
@@ -39,7 +40,23 @@ module solver_tile_directed_tb;
   localparam int HOLD_CYCLES   = 4000;
   localparam int STRAY_VECTORS = 3;
   localparam int QUIET_CYCLES  = 200;
+  localparam int ZERO_POSES    = 2;
   localparam int WATCHDOG      = 20000;
+
+  // Model answers of run zero_rows, printed by tests/tile/zero_rows.py
+  localparam logic [31:0] ZERO_ROWS_RHS [ZERO_POSES][6] = '{
+    '{32'h3F80_0000, 32'hC000_0000, 32'h3F00_0000, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000},
+    '{32'h0000_0000, 32'h0000_0000, 32'h0000_0000, 32'h3FC0_0000, 32'hBE80_0000, 32'h4040_0000}
+  };
+  localparam logic [31:0] ZERO_ROWS_RZ = 32'h4184_8000;
+  localparam logic [73:0] ZERO_ROWS_P [ZERO_POSES][3] = '{
+    '{{2'd0, 8'd5,  64'hC000_0000_3F80_0000},
+      {2'd1, 8'd5,  64'h0000_0000_3F00_0000},
+      {2'd2, 8'd5,  64'h0000_0000_0000_0000}},
+    '{{2'd0, 8'd13, 64'h0000_0000_0000_0000},
+      {2'd1, 8'd13, 64'h3FC0_0000_0000_0000},
+      {2'd2, 8'd13, 64'h4040_0000_BE80_0000}}
+  };
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -230,12 +247,12 @@ module solver_tile_directed_tb;
       send_beat(beat == 6, {words[4 * beat + 3], words[4 * beat + 2], words[4 * beat + 1], words[4 * beat]});
   endtask
 
-  function automatic void unit_block(output logic [31:0] words [28]);
+  function automatic void unit_block(output logic [31:0] words [28], input logic [31:0] diagonal = ONE);
     int position;
     position = 0;
     for (int i = 0; i < 6; i++)
       for (int j = i; j < 6; j++) begin
-        words[position] = (i == j) ? ONE : 32'd0;
+        words[position] = (i == j) ? diagonal : 32'd0;
         position++;
       end
     for (int n = 21; n < 28; n++)
@@ -338,6 +355,39 @@ module solver_tile_directed_tb;
     wait_answers();
   endtask
 
+  // Local poses 0 and 1 hold blocks that damp to exactly the identity, so
+  // START leaves z = M r = g, and next p returns it unchanged. Lane 0 forms
+  // rows 0 to 2 of z and lane 1 rows 3 to 5, and each right-hand side is
+  // zero in the rows of one lane, so both lanes return exact zeros. Every
+  // bit of the six vector beats is compared with the model.
+  task automatic run_zero_rows();
+    logic [31:0] words [28];
+    result_ready = 1'b1;
+
+    for (int pose = 0; pose < ZERO_POSES; pose++) begin
+      unit_block(words, DAMPS_TO_ONE);
+      for (int e = 0; e < 6; e++)
+        words[21 + e] = ZERO_ROWS_RHS[pose][e];
+      send_diag(8'(8 * pose + TILE), words);
+    end
+
+    send_word(KIND_SCALAR, SCALAR_LAMBDA, {160'd0, LAMBDA_RESET});
+    send_word(KIND_SCALAR, SCALAR_DELTA, {160'd0, DELTA_RESET});
+    send_command(INVERT, 32'(32 - ZERO_POSES));
+    send_command(START, ZERO_ROWS_RZ);
+    wait_answers();
+
+    for (int pose = 0; pose < ZERO_POSES; pose++) begin
+      for (int b = 0; b < 3; b++) begin
+        expected.push_back(ZERO_ROWS_P[pose][b]);
+        expected_mask.push_back('1);
+      end
+      send_word(KIND_REQUEST, 8'(8 * pose + TILE), {191'd0, 1'b0});
+    end
+    wait_answers();
+    wait_quiet();
+  endtask
+
   // Once next p of local pose 0 has been answered, the tile forms next p of
   // local pose 1 before it is asked for, so that request is answered as
   // fast as a request for x, which only reads.
@@ -388,6 +438,7 @@ module solver_tile_directed_tb;
       "stray_vector": run_stray_vector();
       "pivots":       run_pivots();
       "next_p_ahead": run_next_p_ahead();
+      "zero_rows":    run_zero_rows();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
