@@ -500,7 +500,8 @@ following table.
      - an offered beat stays offered, with the same data, until
        ``map_ready``, also through a core reset
    * - data crossing
-     - no entry is loaded less than one ``clk_core`` period after its write
+     - no entry is loaded less than two ``clk_map`` periods after its write
+       (section 1)
    * - liveness
      - every handshake completes within 200 ``clk_core`` cycles
 

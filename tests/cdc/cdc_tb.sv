@@ -287,19 +287,27 @@ module cdc_tb;
     end
   end
 
-  // The storage words cross unsynchronized, so an entry must have been
-  // written at least one clk_core period before clk_map loads it.
+  // The storage words cross unsynchronized. The write pointer takes two
+  // clk_map edges through its synchronizer, so an entry must have been
+  // written at least two clk_map periods before clk_map loads it, which is
+  // more than the crossing bound of one clk_core period.
+  // Reads of the power-up contents, before any write, are left to the
+  // order check.
   longint entry_write_time [8];
+  bit     entry_written [8] = '{default: 1'b0};
 
   always @(posedge clk_core) begin
     if (fifo.write) begin
       entry_write_time[fifo.write_pointer[2:0]] = $time;
+      entry_written[fifo.write_pointer[2:0]] = 1'b1;
     end
   end
 
   always @(posedge clk_map) begin
-    if (rd_valid && rd_ready && $time - entry_write_time[fifo.read_pointer[2:0]] < core_period) begin
-      fail("FIFO word loaded less than one clk_core period after its write");
+    if (rd_valid && rd_ready && entry_written[fifo.read_pointer[2:0]]
+        && $time - entry_write_time[fifo.read_pointer[2:0]] < 2 * map_period) begin
+      fail($sformatf("FIFO word loaded %0d ps after its write, less than two clk_map periods",
+                     $time - entry_write_time[fifo.read_pointer[2:0]]));
     end
   end
 
@@ -434,6 +442,39 @@ module cdc_tb;
     map_frozen_previous = fifo.map_frozen;
   end
 
+  // Gray coding at the synchronizer inputs. The four bits that enter a
+  // pointer's synchronizers change in at most one place per edge of their
+  // own clock, except at the edge after a pointer clear.
+  logic [3:0] write_crossing;
+  logic [3:0] read_crossing;
+  logic [3:0] write_crossing_previous = '0;
+  logic [3:0] read_crossing_previous = '0;
+  bit         core_clear_previous = 1'b1;
+  bit         map_clear_previous = 1'b1;
+
+  for (genvar index = 0; index < 4; index++) begin : crossing_bits
+    assign write_crossing[index] = fifo.write_gray_sync[index].sync.d;
+    assign read_crossing[index] = fifo.read_gray_sync[index].sync.d;
+  end
+
+  always @(posedge clk_core) begin
+    if (order_armed && !core_clear_previous && $countones(write_crossing ^ write_crossing_previous) > 1) begin
+      fail($sformatf("write pointer crossing moved from %b to %b in one clk_core edge",
+                     write_crossing_previous, write_crossing));
+    end
+    write_crossing_previous = write_crossing;
+    core_clear_previous = fifo.core_clear;
+  end
+
+  always @(posedge clk_map) begin
+    if (order_armed && !map_clear_previous && $countones(read_crossing ^ read_crossing_previous) > 1) begin
+      fail($sformatf("read pointer crossing moved from %b to %b in one clk_map edge",
+                     read_crossing_previous, read_crossing));
+    end
+    read_crossing_previous = read_crossing;
+    map_clear_previous = fifo.map_clear;
+  end
+
   // After rst_core_n falls the map side reads for at most six clk_map
   // cycles before it freezes.
   int core_fall_edges = 0;
@@ -530,6 +571,7 @@ module cdc_tb;
   int loss_limit [MODE_COUNT] = '{8, 10, 10, 20, 20};
 
   int unsigned mode_loss_worst [MODE_COUNT] = '{0, 0, 0, 0, 0};
+  bit          minimum_only = 1'b0;
   int unsigned trials = 0;
   int unsigned writes_at_reset = 0;
   int unsigned offers_held = 0;
@@ -554,8 +596,8 @@ module cdc_tb;
     end
     lost_before = lost_beats;
 
-    core_cycles = longer ? CORE_MINIMUM + $urandom_range(1, 3 * CORE_MINIMUM) : CORE_MINIMUM;
-    map_cycles = longer ? MAP_MINIMUM + $urandom_range(1, 3 * MAP_MINIMUM) : MAP_MINIMUM;
+    core_cycles = (longer && !minimum_only) ? CORE_MINIMUM + $urandom_range(1, 3 * CORE_MINIMUM) : CORE_MINIMUM;
+    map_cycles = (longer && !minimum_only) ? MAP_MINIMUM + $urandom_range(1, 3 * MAP_MINIMUM) : MAP_MINIMUM;
 
     // assertion point
     single_reset = mode == CORE_ALONE || mode == MAP_ALONE;
@@ -671,6 +713,13 @@ module cdc_tb;
         loss_limit[mode] = limit;
       end
       $display("cdc_tb: loss limit %0d in every mode", limit);
+    end
+
+    // Every reset at its minimum length, so the trials that would be longer
+    // repeat the minimum from another random state
+    if ($test$plusargs("minimum")) begin
+      minimum_only = 1'b1;
+      $display("cdc_tb: every reset at its minimum length");
     end
     core_half = 588 + $urandom_range(0, 12) - 6;
     map_half = 1000 + $urandom_range(0, 20) - 10;
