@@ -19,7 +19,7 @@ COMMON := $(ROOT)/rtl/reset_sync.sv $(TRANSMIT) $(FIFO) \
 VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
              --x-initial unique --sched-zero-delay --build-jobs 2 --top-module cdc_tb
 
-.PHONY: test clean
+.PHONY: test broken clean
 
 # ---------------------------------------------------------------------------
 # Simulation
@@ -50,5 +50,15 @@ $(BUILD)/model/cdc_tb: $(COMMON) $(TEST)/model/sync_bit.sv
 	mkdir -p $(BUILD)/model
 	$(VERILATOR) -Mdir $(BUILD)/model -o cdc_tb $(TEST)/model/sync_bit.sv $(COMMON)
 
+# ---------------------------------------------------------------------------
+# Broken copies
+# ---------------------------------------------------------------------------
+
+# Each copy of the FIFO is built from rtl/output_fifo.sv at run time and
+# must give the result listed in broken_copies.sh, with every reset at its
+# minimum length.
+broken:
+	BUILD=$(BUILD)_broken $(TEST)/broken_copies.sh
+
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(BUILD)_broken
