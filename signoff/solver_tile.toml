@@ -23,7 +23,7 @@ gds   = "$layout/final.gds"
 top      = "solver_tile_directed_tb"
 files    = ["tests/tile/solver_tile_directed_tb.sv"]
 plusargs = ["+test=answer_hold", "+test=stray_vector", "+test=pivots", "+test=next_p_ahead",
-            "+test=zero_rows"]
+            "+test=zero_rows", "+test=request_hold"]
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -33,7 +33,7 @@ HISTORY_TILES := 0 5
 HOLD ?= 64
 
 # Directed runs at the tile's ports, which need no trace
-DIRECTED_RUNS := answer_hold stray_vector pivots next_p_ahead zero_rows
+DIRECTED_RUNS := answer_hold stray_vector pivots next_p_ahead zero_rows request_hold
 
 BENCH          := $(BUILD)/obj_$(LANES)/solver_tile_tb
 DIRECTED_BENCH := $(BUILD)/obj_directed_$(LANES)/solver_tile_directed_tb

@@ -388,6 +388,37 @@ module solver_tile_directed_tb;
     wait_quiet();
   endtask
 
+  // result_ready stays low while x of local poses 0 and 1 is requested. The
+  // first answer fills the output register and two FIFO entries, so the
+  // second request must wait for room for all three of its beats. Both
+  // answers must then arrive whole and in order, x = +0 after START.
+  task automatic run_request_hold();
+    result_ready = 1'b1;
+    send_word(KIND_SCALAR, SCALAR_LAMBDA, {160'd0, LAMBDA_RESET});
+    send_word(KIND_SCALAR, SCALAR_DELTA, {160'd0, DELTA_RESET});
+    send_command(INVERT, 32'd32);
+    send_command(START, 32'd0);
+    wait_answers();
+
+    result_ready = 1'b0;
+    for (int pose = 0; pose < 2; pose++) begin
+      for (int b = 0; b < 3; b++) begin
+        expected.push_back({2'(b), 8'(8 * pose + TILE), 64'd0});
+        expected_mask.push_back('1);
+      end
+      send_word(KIND_REQUEST, 8'(8 * pose + TILE), {191'd0, 1'b1});
+    end
+    repeat (QUIET_CYCLES) begin
+      next_cycle();
+      progress_cycle = cycle;
+    end
+    if (!result_valid)
+      fail("no answer offered during the hold");
+    result_ready = 1'b1;
+    wait_answers();
+    wait_quiet();
+  endtask
+
   // Once next p of local pose 0 has been answered, the tile forms next p of
   // local pose 1 before it is asked for, so that request is answered as
   // fast as a request for x, which only reads.
@@ -439,6 +470,7 @@ module solver_tile_directed_tb;
       "pivots":       run_pivots();
       "next_p_ahead": run_next_p_ahead();
       "zero_rows":    run_zero_rows();
+      "request_hold": run_request_hold();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
