@@ -472,3 +472,35 @@ reserved tracks, padding, skew (54.0 ps), utilization (64.6%) and SLVT
 share (13.6%). Of the 89 segments, 32 lie within 0.3 um of an M5 strap,
 against 197 of the 1,066 trunk pins, so the straps account for part of
 them at most.
+
+12 Rounds Built by Make
+=======================
+
+Rounds 2 and 3 of section 11 were run by hand with the Makefile's round
+command. To show that make builds the same database, a clean clone of
+commit ``f19ff08`` was given a build folder holding only the stages up to
+the detailed route (copied with their stamps), and ``make -o
+build/solver_tile/route.odb final-tile THREADS=12`` ran all three rounds,
+the final stage and the GDS in 1 hour 45 minutes. Round 1 took 42 minutes,
+round 2 37 and round 3 19. Its log ended each round as follows::
+
+    eco: setup -46.9 ps (119 endpoints), hold 1.5 ps (0 endpoints)
+    eco: setup -5.8 ps (5 endpoints), hold 2.1 ps (0 endpoints)
+    eco: 0 slew and 0 capacitance violations on extracted wires
+
+The files of the two builds compare as listed in the following table
+(``cmp``, and for the GDS a record-by-record comparison that skips the
+library and structure dates).
+
+==========================================  ==================================
+File                                        Result
+==========================================  ==================================
+``eco_round1.odb`` to ``eco_round3.odb``    identical
+``eco.odb``, ``final.def``, ``final.v``     identical
+``final.spef``                              identical apart from its date line
+``final.gds``                               14,923,952 records, identical
+                                            apart from the dates
+==========================================  ==================================
+
+The sign-off run of section 11 therefore stands for the database that make
+builds at 12 threads. A build at another thread count was not compared.
