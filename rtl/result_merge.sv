@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// result_merge.sv  Result half-chains, reorder buffer and partials
+// result_merge.sv  Result half-chains, reorder buffer and answer ports
 // ---------------------------------------------------------------------------
 
 module result_merge #(
@@ -22,11 +22,11 @@ module result_merge #(
   output logic [191:0]      drain_data,
   input  logic              drain_release,
 
-  // command answers
-  input  logic              answer_clear,
+  // command answers, one port for each half-chain
   input  logic [2:0]        answer_command,
-  output logic [7:0]        answer_present,
-  output logic [7:0][31:0]  answer_value
+  output logic [1:0]        answer_valid,
+  output logic [1:0][2:0]   answer_tile,
+  output logic [1:0][31:0]  answer_data
 );
 
   localparam int         SLOTS       = 1 << SLOT_BITS;
@@ -35,7 +35,6 @@ module result_merge #(
   // Half-chains, head first: west 0, 4, 5, 1 and east 3, 7, 6, 2
   localparam int         UPSTREAM [8] = '{0, 5, 6, 3, 0, 4, 7, 3};
   localparam logic [7:0] HEAD         = 8'b0000_1001;
-  localparam logic [7:0] EAST         = 8'b1100_1100;
   localparam int         TAIL     [2] = '{1, 2};
 
   // ---------------------------------------------------------------------------
@@ -180,44 +179,14 @@ module result_merge #(
   // Command answers
   // ---------------------------------------------------------------------------
 
-  // A tile's answers arrive only on its own half-chain. Answers to other
+  // The answer registers stand in the scalar unit. Answers to other
   // commands (PRODUCT, FINAL_X) pass unused.
-  logic [7:0] answer_write;
-
   always_comb begin
-    for (int t = 0; t < 8; t++) begin
-      answer_write[t] = sink_answer[EAST[t]] && sink_tile[EAST[t]] == 3'(t);
+    for (int h = 0; h < 2; h++) begin
+      answer_valid[h] = sink_answer[h];
+      answer_tile[h] = sink_tile[h];
+      answer_data[h] = sink_data[h][31:0];
     end
-  end
-
-  always_ff @(posedge clk_core) begin
-    for (int t = 0; t < 8; t++) begin
-      if (!rst_n) begin
-        answer_present[t] <= 1'b0;
-      end else if (answer_clear) begin
-        answer_present[t] <= 1'b0;
-      end else if (answer_write[t]) begin
-        answer_present[t] <= 1'b1;
-      end
-    end
-  end
-
-  for (genvar t = 0; t < 8; t++) begin : answer
-    logic        write_clock;
-    logic [31:0] value;
-
-    clock_gate u_clock_gate (
-      .clk         (clk_core),
-      .enable      (answer_write[t]),
-      .test_enable (scan_en),
-      .gated_clk   (write_clock)
-    );
-
-    always_ff @(posedge write_clock) begin
-      value <= sink_data[EAST[t]][31:0];
-    end
-
-    assign answer_value[t] = value;
   end
 
 endmodule

@@ -13,9 +13,13 @@ module scalar_unit (
   output logic             busy,
   output logic             beta_ready,
 
-  // partial dot products, tile order
-  input  logic [7:0]       partial_present,
-  input  logic [7:0][31:0] partial_value,
+  // command answers, one port for each half-chain
+  input  logic             answer_clear,
+  input  logic [1:0]       answer_valid,
+  input  logic [1:0][2:0]  answer_tile,
+  input  logic [1:0][31:0] answer_data,
+  output logic             answers_complete,
+  output logic [8:0]       fixed_sum,
 
   // configuration and costs
   input  logic [31:0]      tolerance,
@@ -94,6 +98,13 @@ module scalar_unit (
   localparam logic [31:0] FLOAT_MINUS_3_4     = 32'hBF40_0000;
   localparam logic [31:0] FLOAT_MINUS_1_4     = 32'hBE80_0000;
   localparam logic [31:0] FLOAT_NEGATIVE_ZERO = 32'h8000_0000;
+
+  // Answer port of each tile, 1 for the east half-chain
+  localparam logic [7:0] EAST = 8'b1100_1100;
+
+  // Command answers, tile order
+  logic [7:0]       answer_present;
+  logic [7:0][31:0] answer_value;
 
   // ---------------------------------------------------------------------------
   // Float tests
@@ -235,7 +246,7 @@ module scalar_unit (
   always_comb begin
     current = step_fields(program_code, step);
     partial_index = step + 3'd1;
-    partial_ready = partial_present[partial_index] && (step != 3'd0 || partial_present[0]);
+    partial_ready = answer_present[partial_index] && (step != 3'd0 || answer_present[0]);
     load = running && since_load >= current.gap && (!current.wait_partial || partial_ready);
   end
 
@@ -323,7 +334,7 @@ module scalar_unit (
 
   always_comb begin
     case (current.a_source)
-      OPERAND_PARTIAL       : a_value = partial_value[partial_index];
+      OPERAND_PARTIAL       : a_value = answer_value[partial_index];
       OPERAND_NEGATED_TOTAL : a_value = negated_total;
       OPERAND_RZ            : a_value = rz;
       OPERAND_TRIAL_COST    : a_value = trial_cost;
@@ -346,7 +357,7 @@ module scalar_unit (
     endcase
 
     case (c_source_pipe[1])
-      OPERAND_PARTIAL_FIRST : c_value = partial_value[0];
+      OPERAND_PARTIAL_FIRST : c_value = answer_value[0];
       OPERAND_SEED          : c_value = seed;
       OPERAND_ONE           : c_value = FLOAT_ONE;
       OPERAND_SOLVE_COST    : c_value = solve_cost;
@@ -478,6 +489,59 @@ module scalar_unit (
     actual_nan = float_nan(actual_decrease);
     lambda_decrease = float_positive(test_down);
     lambda_increase = !lambda_decrease && (float_negative(test_up) || float_nan(actual_decrease));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Command answers
+  // ---------------------------------------------------------------------------
+
+  // A tile's answers arrive only on its own half-chain, so each register
+  // listens to one port.
+  logic [7:0] answer_write;
+
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      answer_write[t] = answer_valid[EAST[t]] && answer_tile[EAST[t]] == 3'(t);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int t = 0; t < 8; t++) begin
+      if (!rst_n) begin
+        answer_present[t] <= 1'b0;
+      end else if (answer_clear) begin
+        answer_present[t] <= 1'b0;
+      end else if (answer_write[t]) begin
+        answer_present[t] <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar t = 0; t < 8; t++) begin : answer
+    logic        write_clock;
+    logic [31:0] value;
+
+    clock_gate u_clock_gate (
+      .clk         (clk_core),
+      .enable      (answer_write[t]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      value <= answer_data[EAST[t]];
+    end
+
+    assign answer_value[t] = value;
+  end
+
+  // Completion and fixed poses of INVERT
+  always_comb begin
+    answers_complete = answer_present == 8'hFF;
+    fixed_sum = 9'd0;
+    for (int t = 0; t < 8; t++) begin
+      fixed_sum = fixed_sum + answer_value[t][8:0];
+    end
   end
 
 endmodule

@@ -41,14 +41,14 @@ module sequencer #(
   output logic              drain_release,
   output logic              answer_clear,
   output logic [2:0]        answer_command,
-  input  logic [7:0]        answer_present,
-  input  logic [7:0][31:0]  answer_value,
 
   // scalar unit
   output logic              program_start,
   output logic [2:0]        program_select,
   input  logic              scalar_busy,
   input  logic              beta_ready,
+  input  logic              answers_complete,
+  input  logic [8:0]        fixed_sum,
   input  logic [31:0]       total,
   input  logic [31:0]       rz,
   input  logic [31:0]       alpha,
@@ -170,7 +170,6 @@ module sequencer #(
   logic [7:0]  limit;
   logic [3:0]  cause;
   logic [8:0]  fixed_poses;
-  logic [8:0]  fixed_sum;
   logic [31:0] final_rz;
   logic [15:0] step_number;
   logic        clear_for_decision;
@@ -183,18 +182,10 @@ module sequencer #(
   logic [31:0] product_cycles;
   logic        pcg_counting;
   logic        product_counting;
-  logic        answers_complete;
-  logic [255:0] answer_words;
 
   always_comb begin
     iteration_next = iteration + 8'd1;
     limit = iteration_limit == 8'd0 ? 8'd1 : iteration_limit;
-    answers_complete = answer_present == 8'hFF;
-    answer_words = answer_value;
-    fixed_sum = 9'd0;
-    for (int t = 0; t < 8; t++) begin
-      fixed_sum = fixed_sum + answer_words[32 * t +: 9];
-    end
   end
 
   // ---------------------------------------------------------------------------

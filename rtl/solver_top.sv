@@ -223,10 +223,10 @@ module solver_top (
   logic [REORDER_SLOT_BITS-1:0] drain_slot;
   logic             drain_ready;
   logic             drain_release;
-  logic             answer_clear;
   logic [2:0]       answer_command;
-  logic [7:0]       answer_present;
-  logic [7:0][31:0] answer_value;
+  logic [1:0]       answer_valid;
+  logic [1:0][2:0]  answer_tile;
+  logic [1:0][31:0] answer_data;
 
   result_merge #(
     .SLOT_BITS (REORDER_SLOT_BITS)
@@ -243,10 +243,10 @@ module solver_top (
     .drain_ready    (drain_ready),
     .drain_data     (drain_data),
     .drain_release  (drain_release),
-    .answer_clear   (answer_clear),
     .answer_command (answer_command),
-    .answer_present (answer_present),
-    .answer_value   (answer_value)
+    .answer_valid   (answer_valid),
+    .answer_tile    (answer_tile),
+    .answer_data    (answer_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -257,6 +257,9 @@ module solver_top (
   logic [2:0]  program_select;
   logic        scalar_busy;
   logic        beta_ready;
+  logic        answer_clear;
+  logic        answers_complete;
+  logic [8:0]  fixed_sum;
   logic [31:0] total;
   logic [31:0] rz;
   logic [31:0] alpha;
@@ -283,8 +286,12 @@ module solver_top (
     .program_select     (program_select),
     .busy               (scalar_busy),
     .beta_ready         (beta_ready),
-    .partial_present    (answer_present),
-    .partial_value      (answer_value),
+    .answer_clear       (answer_clear),
+    .answer_valid       (answer_valid),
+    .answer_tile        (answer_tile),
+    .answer_data        (answer_data),
+    .answers_complete   (answers_complete),
+    .fixed_sum          (fixed_sum),
     .tolerance          (tolerance),
     .lambda             (lambda),
     .lambda_up          (lambda_up),
@@ -348,12 +355,12 @@ module solver_top (
     .drain_release      (drain_release),
     .answer_clear       (answer_clear),
     .answer_command     (answer_command),
-    .answer_present     (answer_present),
-    .answer_value       (answer_value),
     .program_start      (program_start),
     .program_select     (program_select),
     .scalar_busy        (scalar_busy),
     .beta_ready         (beta_ready),
+    .answers_complete   (answers_complete),
+    .fixed_sum          (fixed_sum),
     .total              (total),
     .rz                 (rz),
     .alpha              (alpha),
