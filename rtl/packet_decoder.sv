@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// packet_decoder.sv  Input packet parser and configuration registers
+// packet_decoder.sv  Input packet parser and configuration writes
 // ---------------------------------------------------------------------------
 
 module packet_decoder (
@@ -23,22 +23,16 @@ module packet_decoder (
   // solve control
   output logic         solve_request,
   output logic         cost_request,
-  output logic [31:0]  solve_cost,
-  output logic [31:0]  trial_cost,
   input  logic         enter_accumulate,
   input  logic         enter_wait_cost,
   input  logic         drop_count_clear,
   output logic [15:0]  drop_count,
-
-  // configuration registers
-  input  logic         lambda_write,
-  input  logic [31:0]  lambda_value,
-  output logic [31:0]  lambda,
-  output logic [31:0]  delta,
-  output logic [31:0]  tolerance,
   output logic [7:0]   iteration_limit,
-  output logic [31:0]  lambda_up,
-  output logic [31:0]  lambda_down
+
+  // configuration and cost writes to the scalar unit
+  output logic         config_valid,
+  output logic [2:0]   config_address,
+  output logic [31:0]  config_value
 );
 
   localparam logic [3:0] TYPE_CONFIG  = 4'd1;
@@ -52,12 +46,11 @@ module packet_decoder (
   localparam logic [1:0] PHASE_SOLVE      = 2'd1;
   localparam logic [1:0] PHASE_WAIT_COST  = 2'd2;
 
-  localparam logic [31:0] RESET_LAMBDA      = 32'h3A83_126F;
-  localparam logic [31:0] RESET_DELTA       = 32'h3586_37BD;
-  localparam logic [31:0] RESET_TOLERANCE   = 32'h322B_CC77;
-  localparam logic [7:0]  RESET_ITERATIONS  = 8'd32;
-  localparam logic [31:0] RESET_LAMBDA_UP   = 32'h4080_0000;
-  localparam logic [31:0] RESET_LAMBDA_DOWN = 32'h3E80_0000;
+  localparam logic [7:0] RESET_ITERATIONS = 8'd32;
+
+  // Scalar unit addresses of the costs, which CONFIG leaves free
+  localparam logic [2:0] CONFIG_SOLVE_COST = 3'd0;
+  localparam logic [2:0] CONFIG_TRIAL_COST = 3'd7;
 
   // ---------------------------------------------------------------------------
   // Input buffer
@@ -219,17 +212,9 @@ module packet_decoder (
     if (!rst_n) begin
       solve_request <= 1'b0;
       cost_request <= 1'b0;
-      solve_cost <= 32'd0;
-      trial_cost <= 32'd0;
     end else begin
       solve_request <= header_taken && header_solve;
       cost_request <= header_taken && header_cost;
-      if (header_taken && header_solve) begin
-        solve_cost <= header_value;
-      end
-      if (header_taken && header_cost) begin
-        trial_cost <= header_value;
-      end
     end
   end
 
@@ -255,44 +240,44 @@ module packet_decoder (
   end
 
   // ---------------------------------------------------------------------------
-  // Configuration registers
+  // Configuration and cost writes
   // ---------------------------------------------------------------------------
 
-  logic config_write;
+  // The registers stand in the scalar unit, which takes each write from the
+  // register stage below one cycle after its header. An iteration limit is
+  // sent too, to address 4, which the scalar unit ignores.
+  logic       config_write;
+  logic       value_write;
+  logic [2:0] value_address;
 
   always_comb begin
     config_write = header_taken && header_config;
+    value_write = header_taken && (header_config || header_solve || header_cost);
+    if (header_solve) begin
+      value_address = CONFIG_SOLVE_COST;
+    end else if (header_cost) begin
+      value_address = CONFIG_TRIAL_COST;
+    end else begin
+      value_address = header_address[2:0];
+    end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      lambda <= RESET_LAMBDA;
-      delta <= RESET_DELTA;
-      tolerance <= RESET_TOLERANCE;
       iteration_limit <= RESET_ITERATIONS;
-      lambda_up <= RESET_LAMBDA_UP;
-      lambda_down <= RESET_LAMBDA_DOWN;
+      config_valid <= 1'b0;
     end else begin
-      if (lambda_write) begin
-        lambda <= lambda_value;
-      end else if (config_write && header_address == 8'd1) begin
-        lambda <= header_value;
-      end
-      if (config_write && header_address == 8'd2) begin
-        delta <= header_value;
-      end
-      if (config_write && header_address == 8'd3) begin
-        tolerance <= header_value;
-      end
       if (config_write && header_address == 8'd4) begin
         iteration_limit <= header_value[7:0];
       end
-      if (config_write && header_address == 8'd5) begin
-        lambda_up <= header_value;
-      end
-      if (config_write && header_address == 8'd6) begin
-        lambda_down <= header_value;
-      end
+      config_valid <= value_write;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (value_write) begin
+      config_address <= value_address;
+      config_value <= header_value;
     end
   end
 

@@ -21,13 +21,11 @@ module scalar_unit (
   output logic             answers_complete,
   output logic [8:0]       fixed_sum,
 
-  // configuration and costs
-  input  logic [31:0]      tolerance,
-  input  logic [31:0]      lambda,
-  input  logic [31:0]      lambda_up,
-  input  logic [31:0]      lambda_down,
-  input  logic [31:0]      solve_cost,
-  input  logic [31:0]      trial_cost,
+  // configuration and cost writes
+  input  logic             config_valid,
+  input  logic [2:0]       config_address,
+  input  logic [31:0]      config_value,
+  input  logic             lambda_write,
 
   // values
   output logic [31:0]      total,
@@ -37,6 +35,8 @@ module scalar_unit (
   output logic [31:0]      predicted_decrease,
   output logic [31:0]      actual_decrease,
   output logic [31:0]      lambda_next,
+  output logic [31:0]      lambda,
+  output logic [31:0]      delta,
 
   // tests
   output logic             total_nan,
@@ -99,8 +99,31 @@ module scalar_unit (
   localparam logic [31:0] FLOAT_MINUS_1_4     = 32'hBE80_0000;
   localparam logic [31:0] FLOAT_NEGATIVE_ZERO = 32'h8000_0000;
 
+  // Write port addresses, those of CONFIG for the configuration registers.
+  // Address 4, the iteration limit, is held in the decoder.
+  localparam logic [2:0] CONFIG_SOLVE_COST  = 3'd0;
+  localparam logic [2:0] CONFIG_LAMBDA      = 3'd1;
+  localparam logic [2:0] CONFIG_DELTA       = 3'd2;
+  localparam logic [2:0] CONFIG_TOLERANCE   = 3'd3;
+  localparam logic [2:0] CONFIG_LAMBDA_UP   = 3'd5;
+  localparam logic [2:0] CONFIG_LAMBDA_DOWN = 3'd6;
+  localparam logic [2:0] CONFIG_TRIAL_COST  = 3'd7;
+
+  localparam logic [31:0] RESET_LAMBDA      = 32'h3A83_126F;
+  localparam logic [31:0] RESET_DELTA       = 32'h3586_37BD;
+  localparam logic [31:0] RESET_TOLERANCE   = 32'h322B_CC77;
+  localparam logic [31:0] RESET_LAMBDA_UP   = 32'h4080_0000;
+  localparam logic [31:0] RESET_LAMBDA_DOWN = 32'h3E80_0000;
+
   // Answer port of each tile, 1 for the east half-chain
   localparam logic [7:0] EAST = 8'b1100_1100;
+
+  // Configuration and costs
+  logic [31:0]      tolerance;
+  logic [31:0]      lambda_up;
+  logic [31:0]      lambda_down;
+  logic [31:0]      solve_cost;
+  logic [31:0]      trial_cost;
 
   // Command answers, tile order
   logic [7:0]       answer_present;
@@ -489,6 +512,50 @@ module scalar_unit (
     actual_nan = float_nan(actual_decrease);
     lambda_decrease = float_positive(test_down);
     lambda_increase = !lambda_decrease && (float_negative(test_up) || float_nan(actual_decrease));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Configuration and costs
+  // ---------------------------------------------------------------------------
+
+  // A write lands one cycle after the decoder takes its header. The trial
+  // cost is read soonest: COST raises cost_request one cycle after its
+  // header, and step 0 of PROGRAM_DECIDE reads the cost in the cycle after
+  // that, the first that shows it.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      lambda <= RESET_LAMBDA;
+      delta <= RESET_DELTA;
+      tolerance <= RESET_TOLERANCE;
+      lambda_up <= RESET_LAMBDA_UP;
+      lambda_down <= RESET_LAMBDA_DOWN;
+      solve_cost <= 32'd0;
+      trial_cost <= 32'd0;
+    end else begin
+      if (lambda_write) begin
+        lambda <= lambda_next;
+      end else if (config_valid && config_address == CONFIG_LAMBDA) begin
+        lambda <= config_value;
+      end
+      if (config_valid && config_address == CONFIG_DELTA) begin
+        delta <= config_value;
+      end
+      if (config_valid && config_address == CONFIG_TOLERANCE) begin
+        tolerance <= config_value;
+      end
+      if (config_valid && config_address == CONFIG_LAMBDA_UP) begin
+        lambda_up <= config_value;
+      end
+      if (config_valid && config_address == CONFIG_LAMBDA_DOWN) begin
+        lambda_down <= config_value;
+      end
+      if (config_valid && config_address == CONFIG_SOLVE_COST) begin
+        solve_cost <= config_value;
+      end
+      if (config_valid && config_address == CONFIG_TRIAL_COST) begin
+        trial_cost <= config_value;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------

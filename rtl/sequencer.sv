@@ -21,10 +21,6 @@ module sequencer #(
   output logic              enter_wait_cost,
   output logic              drop_count_clear,
   input  logic [15:0]       drop_count,
-  output logic              lambda_write,
-  output logic [31:0]       lambda_value,
-  input  logic [31:0]       lambda,
-  input  logic [31:0]       delta,
   input  logic [7:0]        iteration_limit,
 
   // broadcast words
@@ -47,6 +43,7 @@ module sequencer #(
   output logic [2:0]        program_select,
   input  logic              scalar_busy,
   input  logic              beta_ready,
+  output logic              lambda_write,
   input  logic              answers_complete,
   input  logic [8:0]        fixed_sum,
   input  logic [31:0]       total,
@@ -56,6 +53,8 @@ module sequencer #(
   input  logic [31:0]       predicted_decrease,
   input  logic [31:0]       actual_decrease,
   input  logic [31:0]       lambda_next,
+  input  logic [31:0]       lambda,
+  input  logic [31:0]       delta,
   input  logic              total_nan,
   input  logic              total_zero,
   input  logic              total_not_positive,
@@ -400,7 +399,6 @@ module sequencer #(
     enter_accumulate = decision_done && (decision_accept || decision_no_cost);
     drop_count_clear = decision_done;
     lambda_write = state == STATE_DECIDE_WAIT && !scalar_busy && (lambda_decrease || lambda_increase);
-    lambda_value = lambda_next;
   end
 
   // ---------------------------------------------------------------------------

@@ -100,20 +100,14 @@ module solver_top (
   logic         router_idle;
   logic         solve_request;
   logic         cost_request;
-  logic [31:0]  solve_cost;
-  logic [31:0]  trial_cost;
   logic         enter_accumulate;
   logic         enter_wait_cost;
   logic         drop_count_clear;
   logic [15:0]  drop_count;
-  logic         lambda_write;
-  logic [31:0]  lambda_value;
-  logic [31:0]  lambda;
-  logic [31:0]  delta;
-  logic [31:0]  tolerance;
   logic [7:0]   iteration_limit;
-  logic [31:0]  lambda_up;
-  logic [31:0]  lambda_down;
+  logic         config_valid;
+  logic [2:0]   config_address;
+  logic [31:0]  config_value;
 
   packet_decoder u_packet_decoder (
     .clk_core           (clk_core),
@@ -130,20 +124,14 @@ module solver_top (
     .route_ready        (route_ready),
     .solve_request      (solve_request),
     .cost_request       (cost_request),
-    .solve_cost         (solve_cost),
-    .trial_cost         (trial_cost),
     .enter_accumulate   (enter_accumulate),
     .enter_wait_cost    (enter_wait_cost),
     .drop_count_clear   (drop_count_clear),
     .drop_count         (drop_count),
-    .lambda_write       (lambda_write),
-    .lambda_value       (lambda_value),
-    .lambda             (lambda),
-    .delta              (delta),
-    .tolerance          (tolerance),
     .iteration_limit    (iteration_limit),
-    .lambda_up          (lambda_up),
-    .lambda_down        (lambda_down)
+    .config_valid       (config_valid),
+    .config_address     (config_address),
+    .config_value       (config_value)
   );
 
   logic [7:0]   contrib_valid;
@@ -257,6 +245,7 @@ module solver_top (
   logic [2:0]  program_select;
   logic        scalar_busy;
   logic        beta_ready;
+  logic        lambda_write;
   logic        answer_clear;
   logic        answers_complete;
   logic [8:0]  fixed_sum;
@@ -267,6 +256,8 @@ module solver_top (
   logic [31:0] predicted_decrease;
   logic [31:0] actual_decrease;
   logic [31:0] lambda_next;
+  logic [31:0] lambda;
+  logic [31:0] delta;
   logic        total_nan;
   logic        total_zero;
   logic        total_not_positive;
@@ -292,12 +283,10 @@ module solver_top (
     .answer_data        (answer_data),
     .answers_complete   (answers_complete),
     .fixed_sum          (fixed_sum),
-    .tolerance          (tolerance),
-    .lambda             (lambda),
-    .lambda_up          (lambda_up),
-    .lambda_down        (lambda_down),
-    .solve_cost         (solve_cost),
-    .trial_cost         (trial_cost),
+    .config_valid       (config_valid),
+    .config_address     (config_address),
+    .config_value       (config_value),
+    .lambda_write       (lambda_write),
     .total              (total),
     .rz                 (rz),
     .alpha              (alpha),
@@ -305,6 +294,8 @@ module solver_top (
     .predicted_decrease (predicted_decrease),
     .actual_decrease    (actual_decrease),
     .lambda_next        (lambda_next),
+    .lambda             (lambda),
+    .delta              (delta),
     .total_nan          (total_nan),
     .total_zero         (total_zero),
     .total_not_positive (total_not_positive),
@@ -339,10 +330,6 @@ module solver_top (
     .enter_wait_cost    (enter_wait_cost),
     .drop_count_clear   (drop_count_clear),
     .drop_count         (drop_count),
-    .lambda_write       (lambda_write),
-    .lambda_value       (lambda_value),
-    .lambda             (lambda),
-    .delta              (delta),
     .iteration_limit    (iteration_limit),
     .word_valid         (word_valid),
     .word_kind          (word_kind),
@@ -359,6 +346,7 @@ module solver_top (
     .program_select     (program_select),
     .scalar_busy        (scalar_busy),
     .beta_ready         (beta_ready),
+    .lambda_write       (lambda_write),
     .answers_complete   (answers_complete),
     .fixed_sum          (fixed_sum),
     .total              (total),
@@ -368,6 +356,8 @@ module solver_top (
     .predicted_decrease (predicted_decrease),
     .actual_decrease    (actual_decrease),
     .lambda_next        (lambda_next),
+    .lambda             (lambda),
+    .delta              (delta),
     .total_nan          (total_nan),
     .total_zero         (total_zero),
     .total_not_positive (total_not_positive),
