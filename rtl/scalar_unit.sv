@@ -13,6 +13,12 @@ module scalar_unit (
   output logic             busy,
   output logic             beta_ready,
 
+  // configuration and cost writes
+  input  logic             config_valid,
+  input  logic [2:0]       config_address,
+  input  logic [31:0]      config_value,
+  input  logic             lambda_write,
+
   // command answers, one port for each half-chain
   input  logic             answer_clear,
   input  logic [1:0]       answer_valid,
@@ -21,22 +27,11 @@ module scalar_unit (
   output logic             answers_complete,
   output logic [8:0]       fixed_sum,
 
-  // configuration and cost writes
-  input  logic             config_valid,
-  input  logic [2:0]       config_address,
-  input  logic [31:0]      config_value,
-  input  logic             lambda_write,
-
-  // values
-  output logic [31:0]      total,
-  output logic [31:0]      rz,
-  output logic [31:0]      alpha,
-  output logic [31:0]      beta,
-  output logic [31:0]      predicted_decrease,
-  output logic [31:0]      actual_decrease,
-  output logic [31:0]      lambda_next,
-  output logic [31:0]      lambda,
-  output logic [31:0]      delta,
+  // read ports
+  input  logic [2:0]       read_select,
+  output logic [31:0]      read_value,
+  input  logic             lambda_select,
+  output logic [31:0]      lambda_value,
 
   // tests
   output logic             total_nan,
@@ -115,10 +110,22 @@ module scalar_unit (
   localparam logic [31:0] RESET_LAMBDA_UP   = 32'h4080_0000;
   localparam logic [31:0] RESET_LAMBDA_DOWN = 32'h3E80_0000;
 
+  // Values of the read port
+  localparam logic [2:0] READ_TOTAL     = 3'd0;
+  localparam logic [2:0] READ_RZ        = 3'd1;
+  localparam logic [2:0] READ_ALPHA     = 3'd2;
+  localparam logic [2:0] READ_BETA      = 3'd3;
+  localparam logic [2:0] READ_PREDICTED = 3'd4;
+  localparam logic [2:0] READ_ACTUAL    = 3'd5;
+  localparam logic [2:0] READ_LAMBDA    = 3'd6;
+  localparam logic [2:0] READ_DELTA     = 3'd7;
+
   // Answer port of each tile, 1 for the east half-chain
   localparam logic [7:0] EAST = 8'b1100_1100;
 
   // Configuration and costs
+  logic [31:0]      lambda;
+  logic [31:0]      delta;
   logic [31:0]      tolerance;
   logic [31:0]      lambda_up;
   logic [31:0]      lambda_down;
@@ -128,6 +135,15 @@ module scalar_unit (
   // Command answers, tile order
   logic [7:0]       answer_present;
   logic [7:0][31:0] answer_value;
+
+  // Values
+  logic [31:0]      total;
+  logic [31:0]      rz;
+  logic [31:0]      alpha;
+  logic [31:0]      beta;
+  logic [31:0]      predicted_decrease;
+  logic [31:0]      actual_decrease;
+  logic [31:0]      lambda_next;
 
   // ---------------------------------------------------------------------------
   // Float tests
@@ -609,6 +625,27 @@ module scalar_unit (
     for (int t = 0; t < 8; t++) begin
       fixed_sum = fixed_sum + answer_value[t][8:0];
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read ports
+  // ---------------------------------------------------------------------------
+
+  // The sequencer selects from its state. The lambda port gives, in
+  // DECIDE_WAIT, the lambda that the decision reports, which is
+  // lambda_next whenever the sequencer writes it.
+  always_comb begin
+    case (read_select)
+      READ_TOTAL     : read_value = total;
+      READ_RZ        : read_value = rz;
+      READ_ALPHA     : read_value = alpha;
+      READ_BETA      : read_value = beta;
+      READ_PREDICTED : read_value = predicted_decrease;
+      READ_ACTUAL    : read_value = actual_decrease;
+      READ_LAMBDA    : read_value = lambda;
+      READ_DELTA     : read_value = delta;
+    endcase
+    lambda_value = lambda_select && (lambda_decrease || lambda_increase) ? lambda_next : lambda;
   end
 
 endmodule

@@ -46,15 +46,10 @@ module sequencer #(
   output logic              lambda_write,
   input  logic              answers_complete,
   input  logic [8:0]        fixed_sum,
-  input  logic [31:0]       total,
-  input  logic [31:0]       rz,
-  input  logic [31:0]       alpha,
-  input  logic [31:0]       beta,
-  input  logic [31:0]       predicted_decrease,
-  input  logic [31:0]       actual_decrease,
-  input  logic [31:0]       lambda_next,
-  input  logic [31:0]       lambda,
-  input  logic [31:0]       delta,
+  output logic [2:0]        read_select,
+  input  logic [31:0]       read_value,
+  output logic              lambda_select,
+  input  logic [31:0]       lambda_value,
   input  logic              total_nan,
   input  logic              total_zero,
   input  logic              total_not_positive,
@@ -105,6 +100,16 @@ module sequencer #(
   localparam logic [2:0] PROGRAM_UPDATE  = 3'd3;
   localparam logic [2:0] PROGRAM_PREDICT = 3'd4;
   localparam logic [2:0] PROGRAM_DECIDE  = 3'd5;
+
+  // Values of the scalar unit's read port
+  localparam logic [2:0] READ_TOTAL     = 3'd0;
+  localparam logic [2:0] READ_RZ        = 3'd1;
+  localparam logic [2:0] READ_ALPHA     = 3'd2;
+  localparam logic [2:0] READ_BETA      = 3'd3;
+  localparam logic [2:0] READ_PREDICTED = 3'd4;
+  localparam logic [2:0] READ_ACTUAL    = 3'd5;
+  localparam logic [2:0] READ_LAMBDA    = 3'd6;
+  localparam logic [2:0] READ_DELTA     = 3'd7;
 
   // Output packets and termination causes
   localparam logic [3:0] PACKET_INCREMENT = 4'd1;
@@ -206,6 +211,25 @@ module sequencer #(
   end
 
   // ---------------------------------------------------------------------------
+  // Scalar reads
+  // ---------------------------------------------------------------------------
+
+  // The totals of START_CHECK and RZ_CHECK take the default
+  always_comb begin
+    case (state)
+      STATE_LAMBDA      : read_select = READ_LAMBDA;
+      STATE_DELTA       : read_select = READ_DELTA;
+      STATE_BETA        : read_select = READ_BETA;
+      STATE_PQ_CHECK    : read_select = READ_RZ;
+      STATE_ALPHA       : read_select = READ_ALPHA;
+      STATE_SOLVED      : read_select = READ_PREDICTED;
+      STATE_DECIDE_WAIT : read_select = READ_ACTUAL;
+      default           : read_select = READ_TOTAL;
+    endcase
+    lambda_select = state == STATE_DECIDE_WAIT;
+  end
+
+  // ---------------------------------------------------------------------------
   // Broadcast word
   // ---------------------------------------------------------------------------
 
@@ -223,13 +247,13 @@ module sequencer #(
         word_valid = 1'b1;
         word_kind = KIND_SCALAR;
         word_index = SCALAR_LAMBDA;
-        word_value = lambda;
+        word_value = read_value;
       end
       STATE_DELTA: begin
         word_valid = 1'b1;
         word_kind = KIND_SCALAR;
         word_index = SCALAR_DELTA;
-        word_value = delta;
+        word_value = read_value;
       end
       STATE_INVERT: begin
         word_valid = 1'b1;
@@ -243,7 +267,7 @@ module sequencer #(
         word_valid = beta_ready;
         word_kind = KIND_SCALAR;
         word_index = SCALAR_BETA;
-        word_value = beta;
+        word_value = read_value;
       end
       STATE_PRODUCT: begin
         word_valid = 1'b1;
@@ -263,7 +287,7 @@ module sequencer #(
         word_valid = 1'b1;
         word_kind = KIND_SCALAR;
         word_index = SCALAR_ALPHA;
-        word_value = alpha;
+        word_value = read_value;
       end
       STATE_UPDATE: begin
         word_valid = 1'b1;
@@ -369,7 +393,7 @@ module sequencer #(
         packet_type = PACKET_SOLVED;
         packet_words = {{24'd0, lanes}, product_cycles, pcg_cycles, status_word,
                         solved_nan ? CANONICAL_NAN : final_rz,
-                        solved_nan ? CANONICAL_NAN : predicted_decrease};
+                        solved_nan ? CANONICAL_NAN : read_value};
       end
       STATE_DECISION: begin
         packet_valid = 1'b1;
@@ -578,7 +602,7 @@ module sequencer #(
           end
         end
         STATE_START_CHECK: begin
-          final_rz <= total;
+          final_rz <= read_value;
           if (total_nan) begin
             cause <= CAUSE_NAN;
             state <= STATE_SOLVED;
@@ -622,7 +646,7 @@ module sequencer #(
           end
         end
         STATE_PQ_CHECK: begin
-          final_rz <= rz;
+          final_rz <= read_value;
           if (total_nan) begin
             cause <= CAUSE_NAN;
             state <= STATE_SOLVED;
@@ -662,7 +686,7 @@ module sequencer #(
         end
         STATE_RZ_CHECK: begin
           iteration <= iteration_next;
-          final_rz <= total;
+          final_rz <= read_value;
           if (total_nan) begin
             cause <= CAUSE_NAN;
             state <= STATE_SOLVED;
@@ -721,7 +745,7 @@ module sequencer #(
               decision_accept <= 1'b0;
               decision_nan <= solved_nan || predicted_nan;
               decision_no_cost <= 1'b1;
-              decision_lambda <= lambda;
+              decision_lambda <= lambda_value;
               decision_decrease <= 32'd0;
               clear_for_decision <= 1'b1;
               state <= STATE_CLEAR;
@@ -738,8 +762,8 @@ module sequencer #(
             decision_accept <= actual_positive;
             decision_nan <= actual_nan;
             decision_no_cost <= 1'b0;
-            decision_lambda <= lambda_write ? lambda_next : lambda;
-            decision_decrease <= actual_decrease;
+            decision_lambda <= lambda_value;
+            decision_decrease <= read_value;
             if (actual_positive) begin
               clear_for_decision <= 1'b1;
               state <= STATE_CLEAR;

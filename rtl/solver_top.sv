@@ -249,15 +249,10 @@ module solver_top (
   logic        answer_clear;
   logic        answers_complete;
   logic [8:0]  fixed_sum;
-  logic [31:0] total;
-  logic [31:0] rz;
-  logic [31:0] alpha;
-  logic [31:0] beta;
-  logic [31:0] predicted_decrease;
-  logic [31:0] actual_decrease;
-  logic [31:0] lambda_next;
-  logic [31:0] lambda;
-  logic [31:0] delta;
+  logic [2:0]  read_select;
+  logic [31:0] read_value;
+  logic        lambda_select;
+  logic [31:0] lambda_value;
   logic        total_nan;
   logic        total_zero;
   logic        total_not_positive;
@@ -277,25 +272,20 @@ module solver_top (
     .program_select     (program_select),
     .busy               (scalar_busy),
     .beta_ready         (beta_ready),
+    .config_valid       (config_valid),
+    .config_address     (config_address),
+    .config_value       (config_value),
+    .lambda_write       (lambda_write),
     .answer_clear       (answer_clear),
     .answer_valid       (answer_valid),
     .answer_tile        (answer_tile),
     .answer_data        (answer_data),
     .answers_complete   (answers_complete),
     .fixed_sum          (fixed_sum),
-    .config_valid       (config_valid),
-    .config_address     (config_address),
-    .config_value       (config_value),
-    .lambda_write       (lambda_write),
-    .total              (total),
-    .rz                 (rz),
-    .alpha              (alpha),
-    .beta               (beta),
-    .predicted_decrease (predicted_decrease),
-    .actual_decrease    (actual_decrease),
-    .lambda_next        (lambda_next),
-    .lambda             (lambda),
-    .delta              (delta),
+    .read_select        (read_select),
+    .read_value         (read_value),
+    .lambda_select      (lambda_select),
+    .lambda_value       (lambda_value),
     .total_nan          (total_nan),
     .total_zero         (total_zero),
     .total_not_positive (total_not_positive),
@@ -349,15 +339,10 @@ module solver_top (
     .lambda_write       (lambda_write),
     .answers_complete   (answers_complete),
     .fixed_sum          (fixed_sum),
-    .total              (total),
-    .rz                 (rz),
-    .alpha              (alpha),
-    .beta               (beta),
-    .predicted_decrease (predicted_decrease),
-    .actual_decrease    (actual_decrease),
-    .lambda_next        (lambda_next),
-    .lambda             (lambda),
-    .delta              (delta),
+    .read_select        (read_select),
+    .read_value         (read_value),
+    .lambda_select      (lambda_select),
+    .lambda_value       (lambda_value),
     .total_nan          (total_nan),
     .total_zero         (total_zero),
     .total_not_positive (total_not_positive),
