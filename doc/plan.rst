@@ -67,8 +67,10 @@ following table.
    * - Unit
      - Function
    * - ``packet_decoder``
-     - parses ``lin_`` beats into packets, holds the configuration registers,
-       drops and counts malformed and out-of-phase packets
+     - parses ``lin_`` beats into packets, holds the iteration limit, sends
+       the other configuration writes and the costs to ``scalar_unit``
+       through one registered write port, drops and counts malformed and
+       out-of-phase packets
    * - ``contrib_router``
      - forwards contribution and index packets to the owning tile over a
        shared 128-bit bus with a valid and a ready per tile
@@ -79,11 +81,14 @@ following table.
    * - ``result_merge``
      - collects tile results over two registered 64-bit half-chains, tiles
        0, 4, 5, 1 and 3, 7, 6, 2, takes a beat from each in a cycle,
-       reorders vectors into column order in a 4-entry buffer and holds the
-       partials for summing in tile order
+       reorders vectors into column order in a 4-entry buffer and passes
+       command answers to ``scalar_unit``, one port for each half-chain
    * - ``scalar_unit``
      - one FMA lane and a reciprocal seed table for reductions, alpha, beta,
-       convergence tests and the damping update
+       convergence tests and the damping update, with the configuration and
+       cost registers and the eight command answers, whose partials it sums
+       in tile order. The sequencer reads its values through two 32-bit
+       ports.
    * - ``sequencer``
      - runs the step: damping and inversion, PCG, the output packets, the
        wait for the cost and the decision

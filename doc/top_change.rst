@@ -593,3 +593,259 @@ wires, the decoder link and the output link joined the separated groups
 along the spine. The column therefore waits for the narrow scalar ports
 and the move of the configuration and cost registers, which are RTL
 changes, and the top clock plan follows them.
+
+14 Second Step, Narrow Scalar Ports
+===================================
+
+The control column trial of section 13 found the scalar unit's port wires,
+the decoder link and the output link running along the spine between the
+separated groups (Run: Top Control Column Held Through Placement, section
+4), which is the evidence that case C7 asked for. The second step therefore
+narrows the scalar unit's ports so that the unit can stand in a vertical
+channel of its own, apart from the hub (``sequencer``, the sink of
+``result_merge``, ``bcast_launch``, ``output_packer``). Only the top's RTL
+changed. The tile and every file that it uses are as before, and so are the
+top's ports and packets.
+
+Three groups of registers moved into ``scalar_unit``:
+
+1. The configuration and cost registers ``lambda``, ``delta``,
+   ``tolerance``, ``lambda_up``, ``lambda_down``, ``solve_cost`` and
+   ``trial_cost`` left ``packet_decoder`` with their reset values. The
+   decoder keeps ``iteration_limit``, which only the sequencer reads, and
+   sends every ``CONFIG``, ``SOLVE`` and ``COST`` value through one
+   registered write port. The sequencer's lambda update became the single
+   wire ``lambda_write``, on which the scalar unit loads its own
+   ``lambda_next``.
+2. The eight answer registers (``answer[t].value``) and their present bits
+   (``answer_present``) left the sink of ``result_merge``. The sink passes
+   answers on two write ports, one for each half-chain, because both
+   half-chains can deliver an answer in the same cycle (case C6). The scalar
+   unit forms ``answers_complete`` and the 9-bit ``fixed_sum`` of the
+   ``INVERT`` answers for the sequencer. ``answer_clear`` goes to the scalar
+   unit and ``answer_command`` stays with the sink, which filters on it.
+3. The seven lane results and the two configuration values that the
+   sequencer reads leave the unit through two combinational read ports,
+   whose selects the sequencer drives from its state, so no cycle is added.
+
+14.1 Ports
+----------
+
+The scalar unit's ports after the change are listed in the following table.
+Clock, reset and ``scan_en`` are not counted.
+
+====================  ===  =====  ========================================
+Port                  Dir  Width  From or to
+====================  ===  =====  ========================================
+``program_start``     in       1  sequencer
+``program_select``    in       3  sequencer
+``busy``              out      1  sequencer (``scalar_busy``)
+``beta_ready``        out      1  sequencer
+``config_valid``      in       1  decoder write stage
+``config_address``    in       3  decoder write stage
+``config_value``      in      32  decoder write stage
+``lambda_write``      in       1  sequencer
+``answer_clear``      in       1  sequencer
+``answer_valid``      in       2  result merge sink, one for each half
+``answer_tile``       in       6  result merge sink
+``answer_data``       in      64  result merge sink
+``answers_complete``  out      1  sequencer
+``fixed_sum``         out      9  sequencer
+``read_select``       in       3  sequencer
+``read_value``        out     32  sequencer
+``lambda_select``     in       1  sequencer
+``lambda_value``      out     32  sequencer
+ten test flags        out     10  sequencer
+total                        204
+====================  ===  =====  ========================================
+
+The write port uses the ``CONFIG`` addresses for the configuration
+registers and the two addresses that ``CONFIG`` leaves free for the costs,
+as listed in the following table.
+
+=======  ===============  ===========================================
+Address  Register         Written by
+=======  ===============  ===========================================
+0        ``solve_cost``   ``SOLVE`` header
+1        ``lambda``       ``CONFIG`` address 1, or ``lambda_write``
+2        ``delta``        ``CONFIG`` address 2
+3        ``tolerance``    ``CONFIG`` address 3
+4        none             ``CONFIG`` address 4, held in the decoder
+5        ``lambda_up``    ``CONFIG`` address 5
+6        ``lambda_down``  ``CONFIG`` address 6
+7        ``trial_cost``   ``COST`` header
+=======  ===============  ===========================================
+
+The values of the read port and the sequencer states that read them are
+listed in the following table. The lambda port gives ``lambda``, and in
+``DECIDE_WAIT`` (``lambda_select`` high) it gives ``lambda_next`` when
+``lambda_decrease`` or ``lambda_increase`` is set. It is read in ``SOLVED``
+and ``DECIDE_WAIT``, the two states that load the decision's lambda.
+
+======  ======================  =================================
+Select  Value                   Read in
+======  ======================  =================================
+0       ``total``               ``START_CHECK``, ``RZ_CHECK``
+1       ``rz``                  ``PQ_CHECK``
+2       ``alpha``               ``ALPHA``
+3       ``beta``                ``BETA``
+4       ``predicted_decrease``  ``SOLVED``
+5       ``actual_decrease``     ``DECIDE_WAIT``
+6       ``lambda``              ``LAMBDA``
+7       ``delta``               ``DELTA``
+======  ======================  =================================
+
+The decoder's link to the rest of the top is listed in the following table,
+without the ``lin_`` and ``route_`` ports, which stay in the west group.
+
+======================  ===  =====  ===========================
+Port                    Dir  Width  From or to
+======================  ===  =====  ===========================
+``link_open``           in       1  link register
+``solve_request``       out      1  sequencer
+``cost_request``        out      1  sequencer
+``enter_accumulate``    in       1  sequencer
+``enter_wait_cost``     in       1  sequencer
+``drop_count_clear``    in       1  sequencer
+``drop_count``          out     16  sequencer
+``iteration_limit``     out      8  sequencer
+``config_valid``        out      1  scalar unit
+``config_address``      out      3  scalar unit
+``config_value``        out     32  scalar unit
+total                           66
+======================  ===  =====  ===========================
+
+14.2 Wire Counts
+----------------
+
+The port wires of the units that the change touches are listed in the
+following table, counted from the RTL without clock, reset and ``scan_en``.
+
+=================================  ======  =====
+Link                               Before  After
+=================================  ======  =====
+``scalar_unit``, all ports            696    204
+decoder to the rest of the top        287     66
+``sequencer``, all ports            1,107    601
+``result_merge``, all ports         1,072    879
+=================================  ======  =====
+
+The scalar unit's ports fell from 696 to 515 wires with the answers, to 424
+with the configuration and cost registers, and to 204 with the read ports.
+Of the 204, 96 run to and from the sequencer, 72 come from the sink and 36
+from the decoder's write stage.
+
+14.3 Timing
+-----------
+
+A configuration or cost write now reaches its register one cycle later than
+before, because it passes the decoder's write stage. No reader sees the
+difference, for the following reasons.
+
+* ``CONFIG`` and ``SOLVE`` are taken only in the accumulate phase, which
+  ``SOLVE`` ends. A ``SOLVE`` taken in the cycle after the last ``CONFIG``
+  raises ``solve_request`` a cycle later, and the sequencer reaches
+  ``LAMBDA`` at least two cycles after that, through ``IDLE`` and
+  ``ROUTER_WAIT``. The first read of a written ``lambda`` or ``delta``
+  therefore comes at least two cycles after the register shows it, and
+  ``tolerance``, ``lambda_up``, ``lambda_down`` and ``solve_cost`` are read
+  only by the programs of the solve that follows.
+* ``COST`` is taken in the wait for the cost, when the sequencer stands in
+  ``COST_WAIT``. ``cost_request`` rises one cycle after the header, starts
+  ``PROGRAM_DECIDE`` in that cycle, and step 0 loads ``trial_cost`` as its
+  first operand in the next cycle. That is the first cycle in which the
+  register shows the new cost, where before it was the second.
+* ``lambda_write`` loads ``lambda`` at the same edge as before, and a
+  ``CONFIG`` write of ``lambda`` cannot meet it, because the step decision
+  comes after the ``SOLVE`` that ended the accumulate phase.
+
+The decision's lambda was ``lambda_write ? lambda_next : lambda`` in
+``DECIDE_WAIT`` and ``lambda`` in ``SOLVED``. The sequencer loads it in
+``DECIDE_WAIT`` only while the scalar unit is idle, where ``lambda_write``
+equals ``lambda_decrease || lambda_increase``, so the lambda port gives the
+same value. In ``SOLVED`` the test flags can be left from an earlier
+decision or unknown after reset, so the port gives ``lambda`` there.
+
+The read ports add a select of eight values behind the state register on
+the path to the broadcast word and to the output packet words. No register
+was added or removed on any path that the bench times.
+
+14.4 Results
+------------
+
+The cycle counts of the bench before and after the change are listed in the
+following table, from the fourteen runs of Testbench, section 3, built with
+Verilator 5.046 (``--binary -O2``) on commit ``f19ff08`` and on the change.
+
+=================================  ========  ========
+Figure                               Before     After
+=================================  ========  ========
+workload solve 1, PCG cycles          6,276     6,276
+workload solve 2, PCG cycles         18,888    18,888
+``cg_iteration_cycles``               3,153     3,153
+bunched solve 1, PCG cycles          15,104    15,104
+bunched, SOLVE to first INCREMENT  31,929.2  31,929.2
+=================================  ========  ========
+
+Every run passes, and the final ``clk_core`` cycle count of each run is
+unchanged. A probe bound into ``solver_top`` in a scratch build recorded
+``lin_ready`` in every ``clk_core`` cycle, every broadcast launch and every
+``map_`` beat with its cycle, and its records of all fourteen runs match
+those of the RTL before the change line for line. This answers open
+question 7 of section 10.
+
+The checks run on the change are listed in the following table.
+
+======================  ==============================================
+Check                   Result
+======================  ==============================================
+bench, fourteen runs    every run passes, cycle counts as above
+sign-off bench          design, bench and coverage pass (``signoff run
+                        signoff/solver_top.toml --only
+                        lock,design,bench,coverage -j 3``), lock not
+                        applicable without a lock file in the clone
+coverage                lines 99.4% (3,123 of 3,142, before 3,081 of
+                        3,100), branches 97.2% (1,289 of 1,326, before
+                        1,266 of 1,303), the same 19 lines and 37
+                        branches unreached
+mutants                 pass (``--only mutants -j 3``), 26 of 30 and 15
+                        of 20 in control logic caught, survivors 4, 6,
+                        11, 16, 90, 96, 97, 105 and 106, the same as in
+                        Testbench, section 10
+tile sign-off           the tile's bench wraps it in this top: design,
+                        bench and coverage pass (lines 99.4%, branches
+                        98.1%), mutants pass with 27 of 30 and 18 of 20
+                        caught and survivors 5, 18, 19 and 95, the same
+                        as in Testbench, section 10
+bounds                  read-modify-write at most 4 of 7 cycles,
+                        broadcast at most 2 of 4, self-test fails both
+                        monitors at one cycle as it must
+crossing                32 passed, 0 failed
+top smoke test          the eight cases of the tile double pass with the
+                        core cycles of the RTL before the change
+reset X-check           ``make reset-xcheck-top`` passes
+top synthesis           ``make build/solver_top/synth.v``, see below
+======================  ==============================================
+
+The coverage and synthesis figures before the change come from the same
+commands on commit ``f19ff08``. The branches left unreached are those of
+Testbench, section 11, whose line numbers follow the moved lines. The
+flip-flops of the synthesized top are listed in the following table, by
+unit, with the tile as a black box.
+
+====================  ======  =====
+Unit                  Before  After
+====================  ======  =====
+``packet_decoder``       521    333
+``scalar_unit``          876  1,364
+``result_merge``       1,654  1,390
+``sequencer``            230    230
+top, all               4,945  4,981
+====================  ======  =====
+
+The 224 configuration and cost flip-flops and the 264 answer flip-flops
+moved, and the decoder's write stage added 36. The top's synthesized cells
+fell from 26,483 to 26,320 and their area from 3,567.9 to 3,567.3 um2, with
+44 clock gates before and after. The placement and global route of the
+control column on this netlist have not been run, nor gate-level simulation
+or timing.
