@@ -22,7 +22,8 @@ gds   = "$layout/final.gds"
 [[extra_bench]]
 top      = "solver_top_tb"
 files    = ["tb/solver_top_tb_pkg.sv", "tb/solver_top_tb.sv"]
-plusargs = ["+test=zero_residual +seed=11", "+test=damping +seed=12"]
+plusargs = ["+test=zero_residual +seed=11", "+test=damping +seed=12",
+            "+test=lambda_config +seed=13", "+test=config_solve +seed=14"]
 
 # ---------------------------------------------------------------------------
 # Modes

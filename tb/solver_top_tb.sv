@@ -66,6 +66,7 @@ module solver_top_tb;
   localparam int     NO_LIMIT          = 32'h7FFF_FFFF;
 
   localparam logic [7:0]  REG_LAMBDA   = 8'd1;
+  localparam logic [7:0]  REG_DELTA    = 8'd2;
   localparam logic [31:0] LAMBDA_RESET = 32'h3A83_126F;
 
   // Reset sweep offsets from a clk_map edge grow by 450 ps for every reset,
@@ -193,6 +194,17 @@ module solver_top_tb;
   logic [31:0] damping;
   int          damping_raised;
   int          damping_cut;
+
+  // lambda written by CONFIG after an accepted step that changed it
+  logic        damping_changed;
+  logic        lambda_written;
+  logic [31:0] written_lambda;
+  int          written_lambda_decisions;
+
+  // CONFIG of LAMBDA and DELTA as the last beats before SOLVE
+  logic [127:0] earlier_beats [2];
+  longint       earlier_cycle;
+  int           late_config_solves;
 
   // ---------------------------------------------------------------------------
   // Utilities
@@ -604,6 +616,11 @@ module solver_top_tb;
         if (int'(word[31:16]) > most_dropped)
           most_dropped = int'(word[31:16]);
 
+        if (word[2] && lambda_written && beat[63:32] == written_lambda)
+          written_lambda_decisions++;
+        damping_changed = word[0] && beat[63:32] != damping;
+        lambda_written = 0;
+
         // damping factors are positive, so their bits order as their values
         if (beat[63:32] > damping)
           damping_raised++;
@@ -688,7 +705,19 @@ module solver_top_tb;
     lin_packet_left = 0;
     iter_limit = ITER_LIMIT_RESET;
     damping = LAMBDA_RESET;
+    damping_changed = 0;
+    lambda_written = 0;
+    earlier_beats[0] = '0;
+    earlier_beats[1] = '0;
+    earlier_cycle = -8;
   endtask
+
+  // CONFIG of LAMBDA and of DELTA, in either order
+  function automatic logic late_config(logic [127:0] last, logic [127:0] before_last);
+    return last[3:0] == LIN_CONFIG && before_last[3:0] == LIN_CONFIG
+           && (last[31:24] == REG_LAMBDA && before_last[31:24] == REG_DELTA
+               || last[31:24] == REG_DELTA && before_last[31:24] == REG_LAMBDA);
+  endfunction
 
   // Called between clock edges. Returns one skew after the edge that took
   // the beat, with lin_valid low.
@@ -720,9 +749,16 @@ module solver_top_tb;
       lin_packet_left = lin_packet_beats(beat) - 1;
       if (beat[3:0] == LIN_CONFIG && beat[31:24] == REG_ITER_LIMIT)
         iter_limit = (beat[39:32] == 0) ? 1 : int'(beat[39:32]);
-      if (beat[3:0] == LIN_CONFIG && beat[31:24] == REG_LAMBDA)
+      if (beat[3:0] == LIN_CONFIG && beat[31:24] == REG_LAMBDA) begin
+        if (damping_changed && beat[63:32] != damping) begin
+          lambda_written = 1;
+          written_lambda = beat[63:32];
+        end
         damping = beat[63:32];
+      end
       if (beat[3:0] == LIN_SOLVE) begin
+        if (core_cycle == earlier_cycle + 1 && late_config(earlier_beats[0], earlier_beats[1]))
+          late_config_solves++;
         armed_solve = solve_count;
         armed_solve_ps = now_ps();
         if (solve_count < 8)
@@ -736,6 +772,9 @@ module solver_top_tb;
       lin_packet_left--;
     end
     lin_beat_number++;
+    earlier_beats[1] = earlier_beats[0];
+    earlier_beats[0] = beat;
+    earlier_cycle = core_cycle;
 
     delay_ps(SKEW_PS);
     lin_valid = 0;
@@ -1214,6 +1253,13 @@ module solver_top_tb;
         if (damping_raised == 0 || damping_cut == 0 || rejected_count == 0)
           fail($sformatf("damping: the damping factor rose %0d and fell %0d times with %0d rejected steps, at least 1, 1 and 1 needed",
                          damping_raised, damping_cut, rejected_count));
+      "lambda_config":
+        if (written_lambda_decisions == 0)
+          fail("lambda_config: no DECISION without cost reported the lambda that CONFIG wrote after an accepted step changed it");
+      "config_solve":
+        if (late_config_solves < 2)
+          fail($sformatf("config_solve: %0d SOLVE transfers followed CONFIG of LAMBDA and DELTA with no gap, at least 2 needed",
+                         late_config_solves));
       "backpressure":
         if (longest_stall < 32)
           fail($sformatf("backpressure: longest stall on map_ is %0d cycles, at least 32 needed", longest_stall));
@@ -1234,7 +1280,7 @@ module solver_top_tb;
     ready_burst_max  = 1;
     junk_when_idle   = 0;
     case (test_name)
-      "workload", "directed": ;
+      "workload", "directed", "config_solve": ;
       "random": begin
         gap_percent      = 20;
         gap_max          = 6;
@@ -1332,6 +1378,8 @@ module solver_top_tb;
     start_zero_solves = 0;
     damping_raised = 0;
     damping_cut = 0;
+    written_lambda_decisions = 0;
+    late_config_solves = 0;
     restart_sender();
   endtask
 
@@ -1396,7 +1444,7 @@ module solver_top_tb;
     if (!failed) begin
       case (test_name)
         "workload", "directed", "random", "partial", "nan_drops", "delta", "backpressure", "bunched",
-        "zero_residual", "damping":
+        "zero_residual", "damping", "lambda_config", "config_solve":
           run_case();
         "curvature": begin
           run_case();
