@@ -574,6 +574,13 @@ module scalar_unit (
     end
   end
 
+  // lambda_write wins over a CONFIG write of lambda, which would then be
+  // lost. CONFIG and SOLVE are taken only in the accumulate phase and COST
+  // in the wait for the cost, ahead of DECIDE_WAIT, so no write meets
+  // lambda_write.
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+    !(config_valid && lambda_write));
+
   // ---------------------------------------------------------------------------
   // Command answers
   // ---------------------------------------------------------------------------
@@ -587,6 +594,17 @@ module scalar_unit (
       answer_write[t] = answer_valid[EAST[t]] && answer_tile[EAST[t]] == 3'(t);
     end
   end
+
+  // An answer on the other half's port would be lost and the program would
+  // wait for it forever. The halves hold disjoint tiles, so the two ports
+  // can name one tile together only if a port carries a tile of the other
+  // half.
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+    !(answer_valid[0] && EAST[answer_tile[0]]));
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+    !(answer_valid[1] && !EAST[answer_tile[1]]));
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+    !(answer_valid[0] && answer_valid[1] && answer_tile[0] == answer_tile[1]));
 
   always_ff @(posedge clk_core) begin
     for (int t = 0; t < 8; t++) begin

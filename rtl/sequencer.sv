@@ -229,6 +229,12 @@ module sequencer #(
     lambda_select = state == STATE_DECIDE_WAIT;
   end
 
+  // Outside DECIDE_WAIT the scalar unit's decrease and increase flags can be
+  // left from an earlier decision or unknown, so the lambda port must give
+  // lambda there.
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+    !lambda_select || state == STATE_DECIDE_WAIT);
+
   // ---------------------------------------------------------------------------
   // Broadcast word
   // ---------------------------------------------------------------------------
