@@ -340,4 +340,11 @@ whose run has not been made is open.
        nets (Run: Top with Direct Broadcast and Result Half-Chains); the
        control column held through placement on that netlist raised it to
        667,580 (Run: Top Control Column Held Through Placement), so the
-       narrow scalar ports come first (open)
+       narrow scalar ports came next; they were reviewed (Top Routability
+       Change, section 15: accept with changes) and built (section 14), and
+       placed freely they left overflow at 330,499 and improved setup at
+       global route from -1,227.5 to -935.5 ps, while the scalar unit and
+       the hub held in vertical channels raised overflow to 753,428 (wide
+       ports) and 740,419 (narrow ports) and missed setup by over 1 ns at
+       placement (Run: Top Units Held in the Vertical Channels); the units'
+       one-cycle loops do not tolerate a channel's length (open)

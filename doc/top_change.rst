@@ -849,3 +849,318 @@ fell from 26,483 to 26,320 and their area from 3,567.9 to 3,567.3 um2, with
 44 clock gates before and after. The placement and global route of the
 control column on this netlist have not been run, nor gate-level simulation
 or timing.
+
+15 Review of the Second Step
+============================
+
+The second step was reviewed against the Requirements, the Architecture,
+the RTL and the run records before its trials, with the cases listed in
+the following table. The review read the change as first drafted, with
+two 32-bit read ports. The change as built meets cases R4 to R7: a read
+port and a lambda port serve ``SOLVED`` and ``DECIDE_WAIT`` (R4), the
+lambda port gives the decided lambda in ``DECIDE_WAIT`` only (R5), the
+decoder's write stage loads from the header on the edge of the former
+register (R6), and the answer clear and write ports are not registered
+(R7). The directed top runs ``lambda_config`` and ``config_solve`` and
+five assertions on the new ports, each seen to fire on a broken copy,
+cover cases R5 to R7 (Testbench, sections 2.1 and 3). Both runs pass, and
+the sign-off mutant and coverage checks read as in section 14.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 47 8 40
+
+   * - Id
+     - Case
+     - Severity
+     - Resolution
+   * - R1
+     - The floorplan runs the scalar unit's link to the hub across tile
+       column 1, where the other buses already cross. Counted as in Top
+       Routability Change, section 7 (bus widths, resets left out), a cut
+       over column 1 carries about 652 nets. They are the broadcast (203),
+       the contribution bus (129), valid and ready bits (8 to 12), credits
+       (2 to 4), one half-chain (78), scan (32), the decoder link to the hub
+       (30) and the scalar link (168). This is the worst cut of the die.
+       The plan that section 7 counted had 520 at x = 320 um, and the cuts
+       over column 2 carry 585. Case C1 takes the 561 nets that the router
+       carried at x = 600 um as the calibration, and 652 is 116% of it. At
+       x = 320 um it equals the 653 that the router carried in the same
+       column in trial r3, which overflowed there. The cuts over column 0
+       carry about 522 nets.
+     - high
+     - Restate the cut table for this floorplan per layer, with x = 600 um
+       as the calibration. Narrow the link until column 1 carries no more
+       than the other cuts (R9 reaches about 573), or show by the trial that
+       the router carries the link on the reserved M6 away from the spine.
+       Zero overflow at global route stays the criterion. Note that the cuts
+       over column 2 stay above the calibration in any case, as C1 found.
+   * - R2
+     - The scalar unit is to run the full height of a 7.8 um channel, about
+       340 um. The only placement of the unit in a 7.8 um strip so far, its
+       lane along a 160 um cap (Run: Top Unit Groups Held Through
+       Placement), failed its own paths by -193.1 ps at placement and
+       -502.7 ps at global route, where free placement gave +8.9 ps. Its own
+       nets there were 180 to 205 at stage boundaries and 315 to 455 through
+       the product, alignment and normalize logic. A 7.8 um channel offers
+       about 433 vertical tracks (M3 216 less 16 under the stack pads, M5
+       162 less 16 of straps, M7 121 less 30 reserved and 4 pads), and M3
+       also serves pin access. With the kit's signal wire figures (32.3 ohm
+       and 0.173 fF per um), an unbuffered 340 um wire has an Elmore delay
+       of about 324 ps, so a path that spans the channel loses over a
+       quarter of the period to wire. The narrowed ports change none of
+       this, because the unit's internals stay as they are.
+     - high
+     - Before the RTL is written, hold the present scalar unit alone in the
+       gap between columns 0 and 1 on the present netlist, with the lane
+       stages together in pipeline order. Report its own worst path at
+       placement and after the tree, and its own nets at horizontal cuts.
+       If it fails, cost the two-pass lane of section 10, item 2. By the
+       microcode gaps it adds about 20 cycles an iteration (7 to each of the
+       two sums, 5 to alpha, 1 to beta), about 3,173 cycles against 3,360
+       (estimate). It must be a new module, because ``fma_lane.sv`` is a
+       tile file and must not change.
+   * - R3
+     - With the moved registers, the unit is about 1,644 um2 placed (Top
+       Routability Change, section 6). The labelled areas of the column
+       trial's scalar boxes (827 and 689 um2) plus the 237 um2 of moved
+       registers give about 1,753 um2. The channel holds 7.80 x 345.69 =
+       2,696 um2, so the density is 61% to 65% before padding, against the
+       0.55 that sized every other group. Boxes at 0.63 to 0.66 held
+       through legalization in the column trial, so the unit can be placed,
+       but there is no room left for the repair buffers that a stretched
+       unit draws (3,411 rose to 10,190 in that trial). The channel also
+       crosses the spine, where about 486 passing nets must get through the
+       gap, and the bridge stacks block 90 of the 503 M6 lines of a tile
+       row there, so these nets drop to M2 and M4 among the unit's cells.
+     - medium
+     - Report the density with padding and repair buffers in the trial of
+       R2. Keep the unit's cells out of the spine square of the gap by a
+       placement blockage, and size the north and south parts of the
+       channel from the unit's area.
+   * - R4
+     - The sequencer reads one value in each of the states LAMBDA, DELTA,
+       BETA, ALPHA, START_CHECK, PQ_CHECK and RZ_CHECK (lambda, delta,
+       beta, alpha, total, rz and total). It reads two values in
+       DECIDE_WAIT, and also two in SOLVED. In SOLVED the first beat of the
+       packet carries ``predicted_decrease``, and at ``packet_done`` of the
+       second beat a solve without a cost loads ``decision_lambda`` from
+       lambda. A select that is driven from the state alone cannot tell the
+       two beats apart, so SOLVED needs both ports.
+     - medium
+     - Give port A ``predicted_decrease`` and port B lambda in SOLVED, and
+       list the select of every state in the port table. A port map that
+       serves two values only in DECIDE_WAIT would send a wrong damping
+       factor in every no-cost ``DECISION``.
+   * - R5
+     - The decided lambda, (``lambda_decrease`` or ``lambda_increase``) ?
+       ``lambda_next`` : lambda, equals the present ``decision_lambda`` in
+       DECIDE_WAIT. It is captured only while ``scalar_busy`` is low, where
+       ``lambda_write`` reduces to the same two flags, and the lambda
+       register changes only at that edge. In other states the flags and
+       ``lambda_next`` are left from the last DECIDE program, or unknown
+       after reset because the result registers have no reset. After a step
+       that changed lambda, a ``CONFIG`` write of ``LAMBDA`` makes the
+       decided lambda differ from lambda, so using it in SOLVED or for the
+       lambda broadcast would send the old ``lambda_next``.
+     - medium
+     - Select the decided lambda in DECIDE_WAIT only, and plain lambda in
+       LAMBDA and SOLVED. Add an assertion on the select and a directed run
+       with an accepted step that changes lambda, a ``CONFIG`` write of
+       ``LAMBDA`` and then a solve that ends without a cost. The bench runs
+       two-state, so it would not show the case after reset.
+   * - R6
+     - A ``CONFIG`` header taken in cycle N loaded the decoder's register at
+       the end of N. Through the registered port, the scalar unit's
+       register loads at the end of N+1. The first read of lambda or delta
+       is in state LAMBDA, no earlier than N+4 (``SOLVE`` taken in N+1,
+       IDLE in N+2, ROUTER_WAIT in N+3), so 2 cycles remain. Tolerance,
+       ``lambda_up``, ``lambda_down`` and ``solve_cost`` are read much
+       later. ``trial_cost`` has no cycle to spare. A ``COST`` header in N
+       raises ``cost_request`` in N+1, the DECIDE program starts at the end
+       of N+1, and step 0 reads ``trial_cost`` in N+2, the first cycle of
+       the new value. The port and ``lambda_write`` never meet, because
+       ``CONFIG`` is taken only in the accumulate phase and ``lambda_write``
+       fires only in DECIDE_WAIT.
+     - medium
+     - Load the port register from ``header_taken`` on the edge that loads
+       the decoder's register today, never from the decoder's registered
+       outputs. Reset its valid, keep the priority of ``lambda_write`` and
+       assert that the two never coincide. The runs with a ``COST`` packet
+       catch a port that is one cycle late. A directed case should send
+       ``CONFIG`` of ``LAMBDA`` and ``DELTA`` as the last beats before
+       ``SOLVE``.
+   * - R7
+     - Today an answer is written at the edge after it leaves the tail
+       stage, and ``answer_clear`` (the launch of an awaited command) clears
+       the present bits at the edge of the state change. INVERT_WAIT and
+       CLEAR_WAIT test ``answers_complete`` in the next cycle. A registered
+       clear would let INVERT_WAIT leave at once on the previous command's
+       eight answers (``CLEAR`` after reset or an accepted step, ``DOT_XG``
+       before a re-solve) and record their sum as the fixed poses. A
+       registered write port keeps the function, because the sequencer
+       waits for all eight answers before the next awaited command. It
+       adds a cycle to every reduction, about 2 an iteration (3,153 to
+       about 3,155), and changes the PCG and product counters of
+       ``SOLVED``.
+     - medium
+     - Keep ``answer_clear`` and both write ports unregistered, keep the
+       compare against ``answer_command`` in ``result_merge``, and keep
+       clear over write. Time the path from the east tail stage at tile 2's
+       pins, about 300 um away, through the compare into the answer clock
+       gate enables. If it must be registered, state the cycle in
+       Interface, section 8.3, and in the Specification, section 3.
+   * - R8
+     - The read port select, the multiplexer and the value cross column 1
+       twice, about 340 um, on their way into the launch register or the
+       packer. ``lambda_write`` runs from the scalar flags to the sequencer
+       and back to the lambda register. At about 81 ps for an unbuffered
+       170 um wire each way plus a few multiplexer levels, these paths fit
+       in the 1,141 ps left after uncertainty, but they are new paths
+       across the die.
+     - low
+     - Decode the select into a register from the next state. Let
+       ``lambda_write`` be the commit strobe (DECIDE_WAIT with
+       ``scalar_busy`` low) and let the scalar unit apply its own flags.
+       Both keep the function and the cycle.
+   * - R9
+     - The ports come to 82 wires into the unit from the hub (program 4,
+       selects 4, ``lambda_write`` 1, answer ports 72, ``answer_clear`` 1),
+       86 out of it (``busy`` and ``beta_ready`` 2, read ports 64, flags 10,
+       ``answers_complete`` 1, ``fixed_sum`` 9) and 36 from the decoder.
+       That is 204 in all against 696 today, and the 168 to the hub cross
+       column 1. Case C7 kept the ports wide unless a cut was shown that
+       they cross, and this floorplan shows one. Port B can be dropped
+       without a cycle, because ``actual_decrease`` and lambda do not change
+       between DECIDE_WAIT or SOLVED and ``DECISION``, so ``DECISION`` can
+       read either from port A by ``decision_no_cost`` (33 wires fewer).
+       Keeping the answers in ``result_merge`` behind one partial read port
+       (index out, value and two present bits in) saves 46 more and keeps
+       ``answers_complete`` and ``fixed_sum`` beside the sequencer, at the
+       cost of a round trip in the unit's operand path.
+     - medium
+     - Write the port table with widths and per-state selects, as case C6
+       asked. Weigh the two narrowings against R1. With both, the link is
+       about 89 wires and column 1 carries about 573 nets.
+   * - R10
+     - The committed grid feeds the gap from M8 bridges every 10.88 um.
+       Two 0.12 um M5 straps of each net are taken in the gap. If the unit
+       draws half of the top's 8.0 mW (an upper bound), it takes about
+       6.4 mA.
+       Each strap segment then carries about 0.1 mA, and the M5 segment,
+       the stack and the rails add about 1.0 mV (0.16%) to the 0.42%
+       measured on the copy of the routed top. The total is about 0.6%
+       against the top's 1.5% (estimate).
+     - low
+     - Run the ir check of sign-off on the trial database with the
+       workload activity. The grid is committed, but no top has yet been
+       built on it.
+   * - R11
+     - If R4 to R7 hold, the sequencer sees every value, flag and answer in
+       the same cycle as today. The ``map_`` beats and ``lin_ready`` are
+       then unchanged to the cycle, with the ``SOLVED`` counters. The bench
+       compares beats bit for bit but not their cycles, and only bounds the
+       counters, so a change that adds cycles would still pass it.
+     - low
+     - Require the top bench figures to repeat exactly
+       (``cg_iteration_cycles`` 3,153, workload PCG cycles 6,276 and
+       18,888, bunched 15,104), and compare a log of the arrival cycle of
+       every ``map_`` beat in every run against the present RTL.
+   * - R12
+     - The test plan names only the bench. The moved code changes the
+       top's mutants and coverage, and the reset X-check must cover the
+       valid bits of the new ports. The tile's sign-off bench compiles the
+       top's RTL (``designs/solver_tile.json``), so the tile's recorded pass
+       predates the new top, although the tile itself does not change.
+     - medium
+     - Add the directed runs of R5 and R6 and the assertions of R5, R6 and
+       R7 (the two answer ports never name one tile, and each port writes
+       only its own half-chain's tiles). Add the compare of R11, top
+       mutants and coverage and the reset X-check. Run the tile's bench,
+       coverage and mutant items again on the new top RTL.
+   * - R13
+     - No requirement moves. The Requirements list the decoder and the
+       scalar unit by function only, and the ports, channels and outline
+       stay. The Architecture places the scalar unit in the spine (section
+       8), and the Specification gives the configuration registers to the
+       decoder and the partials to ``result_merge`` (section 2.1) and
+       places the unit in the spine (section 6.2). Top Routability Change,
+       section 8, still counts a cycle for each value read through a read
+       port, and sections 3.3, 6, 7 and 13 describe the north cap.
+     - low
+     - Update the Architecture, section 8, the Specification,
+       sections 2.1 and 6.2, and Top Routability Change, sections 3.3, 6,
+       7, 8, 9 and 13, and add this review to the Design Review. The
+       Interface needs no change at the ports, and its section 8.3 stays
+       true.
+
+The verdict is accept with changes. As a function, the port design is
+correct once SOLVED is given both ports (R4), the decided lambda is used in
+DECIDE_WAIT only (R5), the write port is loaded on the header edge (R6) and
+the answer clear and writes stay in today's cycle (R7). Nothing then changes
+at the top's ports. The floorplan that the ports serve is not yet shown to
+work. Its cuts over column 1 carry about 652 nets, the most in the die and
+116% of the calibration of case C1 (R1), and the only evidence for the unit
+in a 7.8 um strip is negative (R2). Before any RTL is written, the present
+scalar unit must be placed alone in the gap between columns 0 and 1 and its
+own timing and nets read. The port table must also be written with widths
+and per-state selects, narrowed as far as R9 allows, and the cut table
+restated per layer. The global route with zero overflow then decides.
+
+The following were read in full: the Requirements, the Architecture and its
+design review, Top Routability Change, both trial records (Run: Top with Direct
+Broadcast and Result Half-Chains, Run: Top Control Column Held Through
+Placement), Run: Top Unit Groups Held Through Placement, Run: Top Channel Grid
+with M8 Bridges, the RTL of ``scalar_unit``, ``sequencer``, ``packet_decoder``,
+``result_merge``, ``solver_top``, ``bcast_launch`` and ``output_packer``, and
+``flow/floorplan_top.tcl``. The following were read in part: Run: Top
+Routability, Unit Regions and Router Capacity (sections 1, 2 and 6 to 9), the
+Interface (sections 3.3, 4, 5, 7 and 8), the Specification (sections 2.1, 3, 5
+and 6), the tile floorplan script (pins), ``flow/pdn_top.tcl``,
+``flow/regions_top.tcl``, ``contrib_router``, the testbench notes (sections 1
+and 2), the case list, the tile's design file, the pending list and the Design
+Review (its last rows). ``fma_lane``, ``recip_seed``, the testbench source, the
+smoke test, the constraints and the model were not read. The checked figures
+are the C1 calibration (653, 755, 546, 725, 723 and 561 from the router table),
+the 696 port wires, the decoder link of 287 and 66 wires, the section 7 counts
+of 520 and 585, the group areas of section 6 and the channel width of 7.80 um.
+The port counts, the cut counts, the densities, the wire delays, the track
+counts, the cycle margins and the drop estimate were worked out for this review
+with two short scripts and by reading the RTL. No simulation, placement or
+route was run. The areas, slacks, own-net counts, power, drop and cycle figures
+of the run records were read and not checked.
+
+16 Trials of the Second Step
+============================
+
+The RTL of section 14 was written beside the review in a branch of its own
+and landed after the trials that the review asks for (cases R1 to R3),
+which are recorded in Run: Top Units Held in the Vertical Channels. Their
+figures are listed in the following table.
+
+==========================  =====  ========  ===========  =========
+Run                         Ports  Plan      Overflow     Setup GR
+==========================  =====  ========  ===========  =========
+section 13, base            wide   free      337,574      -1,227.5
+free, narrow ports          204    free      330,499      -935.5
+gaps, wide ports            696    channels  753,428      -1,625.4
+gaps, narrow ports          204    channels  740,419      -1,496.0
+==========================  =====  ========  ===========  =========
+
+Case R2 is borne out. Held alone in the channel between tile columns 0
+and 1, the scalar unit's own worst path read -1,161.0 ps at placement on
+the wide netlist, where its operand select reached the decoder's
+configuration registers and the sink's answers in other channels, and
+-420.1 ps on the narrow netlist, where those registers are its own. The
+hub's handshakes and the reset tree lost about 1 ns in the same way, and
+overflow doubled. Placed freely, the narrow ports leave the cuts and the
+overflow where they were and gain 292 ps of setup at global route, so the
+change is kept for its timing, and the held plans are not pursued.
+
+The channels do not give a unit of the top room to be compact, so the
+step that follows must let the top's one-cycle paths cross a channel's
+length: registered handshakes between the packer, the output FIFO and the
+sequencer, a registered reset tree towards the decoder, and the two-pass
+scalar lane of section 10, item 2, with its cycles counted against the
+3,360-cycle bound. Each is an architecture change and needs a review of
+its own before its RTL.

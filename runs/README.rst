@@ -450,3 +450,46 @@ below, oldest first.
      - 0 router violations, 0 deck violations
      - 11,093
      - ``7ea423c``, ECO ``ff13ae4``
+   * - ``solver_tile_eco_extract.rst`` (rounds by make)
+     - tile
+     - all three ECO rounds, final stage and GDS rebuilt by make from the
+       detailed route; identical databases
+     - +1.36 at the final stage (same database)
+     - 0
+     - +2.12 ps at the final stage
+     - 7
+     - 0 router violations
+     - 11,093
+     - ``f19ff08``
+   * - ``top_gaps.rst`` (gaps, wide ports)
+     - top
+     - global route with the scalar unit and the hub held in vertical
+       channels
+     - -1,625.4 at global route (-1,126.4 at placement)
+     - -817.0
+     - -715.4 ps at global route
+     - 753,428
+     - not run
+     - not recorded
+     - ``f19ff08`` with the gap scripts (not committed)
+   * - ``top_gaps.rst`` (free, narrow ports)
+     - top
+     - global route, free placement, narrow scalar ports
+     - -935.5 at global route (-234.9 at placement)
+     - -185.7
+     - -629.1 ps at global route
+     - 330,499
+     - not run
+     - not recorded
+     - narrow scalar ports (Top Routability Change, section 14)
+   * - ``top_gaps.rst`` (gaps, narrow ports)
+     - top
+     - global route with the scalar unit and the hub held in vertical
+       channels, narrow scalar ports
+     - -1,496.0 at global route (-1,035.2 at placement)
+     - -996.2
+     - -305.9 ps at global route
+     - 740,419
+     - not run
+     - not recorded
+     - narrow scalar ports with the gap scripts (not committed)

@@ -504,3 +504,11 @@ File                                        Result
 
 The sign-off run of section 11 therefore stands for the database that make
 builds at 12 threads. A build at another thread count was not compared.
+
+The tile's sign-off was run again on the same database with the tests and
+top RTL of commit ``1dc4664``, which add the directed tile runs
+``zero_rows`` and ``request_hold`` and narrow the top's scalar ports
+(``signoff run signoff/solver_tile.toml -j 10 --record``, 42 minutes). It
+ended ``SIGNOFF PASS solver_tile: 28 passed`` with the figures of section
+11 (setup +1.357 ps, hold +1.667 ps, 59.29 mW), and its mutant check
+caught 28 of 30 (survivors 18 and 19) and 20 of 20 in control logic.
