@@ -50,6 +50,39 @@ if {[info exists ::env(REGION_UTILIZATION)]} {
   remove_unit_regions
 }
 
+# Synchronizer pairs
+# Global placement can pull a synchronizer's stages apart, and repair then
+# puts a long-wire buffer between them. The second stage and the inverter
+# in front of it are moved onto the first stage, so that legalization
+# sets the pair side by side.
+set block [ord::get_db_block]
+set pairs 0
+foreach first [$block getInsts] {
+  if {![string match "*.first_stage\$*" [$first getName]]} continue
+  lassign [$first getLocation] x y
+  set output [$first findITerm QN]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  foreach reader [[$output getNet] getITerms] {
+    set inst [$reader getInst]
+    if {$inst eq $first} continue
+    set moved [list $inst]
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      foreach next [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$next getInst] ne $inst} {
+          lappend moved [$next getInst]
+        }
+      }
+    }
+    foreach cell $moved {
+      if {[string match "*.second_stage\$*" [$cell getName]] || [string match INV* [[$cell getMaster] getName]]} {
+        $cell setLocation $x $y
+      }
+    }
+  }
+  incr pairs
+}
+puts "synchronizer pairs gathered: $pairs"
+
 # Global placement leaves cells over the macro keep-outs, which the
 # floorplan check judges on this checkpoint, so it is legalized here too
 detailed_placement

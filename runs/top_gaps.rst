@@ -138,5 +138,9 @@ channel. The free narrow-port run's scan stitch refused the synchronizer
 ``u_output_fifo.read_gray_sync[0]``, whose two stages were placed apart,
 so that repair put a long-wire buffer (``wire2550``) between the inverter
 of the first stage and the second stage. That run was bypassed like the
-held runs, and the finding stands open for the default flow, which does
-not yet keep a synchronizer's stages together.
+held runs. Global placement now moves each second stage and its inverter
+onto the first stage before legalization (``flow/place_global.tcl``), and
+``make build/solver_top/stitched.odb THREADS=4`` on the same netlist then
+gathered 14 pairs, placed the stages 0.27 to 1.40 um apart and passed the
+stitch check, with setup at placement unchanged (-234.9 ps). The tile has
+no synchronizer, so its placement does not change.
