@@ -11,7 +11,8 @@ FLAT_CORNERS   := SS FF
 PLACEMENT_ONLY ?=
 
 CHECK_TARGETS  := check-layout-tile check-layout-top check-layout-selftest check-layout-selftest-top flat-netlists \
-                  flat-timing flat-timing-selftest ir-sum ir-sum-selftest
+                  flat-timing flat-timing-selftest ir-sum ir-sum-selftest \
+                  check-spacing-tile check-spacing-top check-spacing-selftest
 
 .PHONY: $(CHECK_TARGETS)
 
@@ -79,6 +80,35 @@ check-layout-selftest-top:
 	$(call layout_selftest,solver_top,$(TOP_SELFTEST_LAYOUT),$(TOP_ENV),$(CHECKS)/layout_selftest_top)
 	@grep -q "^damaged reserved-macros" $(CHECKS)/layout_selftest_top/damage.log \
 	  || { echo "no tile shape was moved"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Metal spacing
+# ---------------------------------------------------------------------------
+
+# M1 to M3 gaps at edges of any length over each level's whole GDS, which
+# the kit's deck and sign-off's windows do not cover (scripts/metal_spacing.py).
+# The top's GDS holds the tiles' GDS, so its run covers both levels.
+SPACING_THREADS ?= 4
+SPACING := $(PYTHON_EXE) scripts/metal_spacing.py --threads $(SPACING_THREADS)
+
+define spacing_check
+	$(call need_file,$(2))
+	@mkdir -p $(CHECKS)
+	$(SPACING) --gds $(2) --report $(CHECKS)/spacing_$(1).txt 2>&1 | tee $(CHECKS)/spacing_$(1).log; \
+	  exit $${PIPESTATUS[0]}
+endef
+
+check-spacing-tile:
+	$(call spacing_check,tile,$(TILE)/final.gds)
+
+check-spacing-top:
+	$(call spacing_check,top,$(TOP)/final.gds)
+
+# A drawn layout with gaps at the minimum and below it, at long and short
+# edges and corners, must fail on exactly the gaps below
+check-spacing-selftest:
+	@mkdir -p $(CHECKS)/spacing_selftest
+	$(SPACING) --selftest $(CHECKS)/spacing_selftest
 
 # ---------------------------------------------------------------------------
 # Flat timing

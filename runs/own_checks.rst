@@ -86,6 +86,18 @@ and adds the two levels for each rail. The sum must be at most 3% of the
 supply. Every row counts, taps included, so a level's figure can exceed
 the one that sign-off reports for its loads, never fall below it.
 
+``scripts/metal_spacing.py`` (``make check-spacing-tile`` and
+``check-spacing-top``, on ``final.gds`` of each level) measures every gap
+between shapes of M1, M2 and M3 (datatype 0, merged) over the whole
+layout with KLayout's Euclidean space check, and counts each place closer
+than the kit's minimum of 18 nm (rules M1.S.1, M2.S.1 and M3.S.1), at edges
+of any length. The top's GDS holds the tiles' GDS, so its run covers both
+levels. It exists because sign-off's deck drops every gap whose marker
+touches an edge of 36 nm or less from those rules, which takes in the line
+ends of every 18 nm wire, and because sign-off runs the deck on some
+windows of a large die only (runs/metal_spacing.rst). Every place goes to
+``build/checks/spacing_LEVEL.txt``; the first ten are printed.
+
 2 Results
 =========
 
@@ -204,6 +216,12 @@ the following table.
      - ``FAIL parasitics`` no file, then ``FAIL setup`` (WNS -48,506.7 ps
        against 1,176 ps) and ``FAIL skew`` (7,637.8 ps against 0 ps) on the
        placed netlists
+   * - ``check-spacing-selftest``
+     - a drawn layout with two shapes on each of M1, M2 and M3 at 18, 17
+       and 12 nm in four patterns: long sides, a line end facing a side,
+       two line ends, and two corners (13, 12 and 8 nm each way)
+     - ``FAIL`` on M1, M2 and M3 with exactly the 8 places under 18 nm of
+       each layer, none at 18 nm (continuous integration runs it)
    * - ``ir-sum-selftest``
      - copy with every tile VDD voltage lowered by 2% of the supply and the
        top's VSS file removed

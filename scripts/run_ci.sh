@@ -49,6 +49,9 @@ step model      python3 -m model.check_model
 step bounds          make -f tests/bounds/Makefile
 step bounds_selftest make -f tests/bounds/Makefile selftest
 
+# metal spacing check on a drawn layout with known gaps
+step spacing_selftest make check-spacing-selftest
+
 # sign-off subsets
 step signoff_tile_bench signoff_step build/ci/signoff_tile.txt signoff/solver_tile.toml --only lock,design,bench,coverage --out build/signoff-ci/solver_tile
 step signoff_top_bench  signoff_step build/ci/signoff_top.txt  signoff/solver_top.toml  --only lock,design,bench,coverage --out build/signoff-ci/solver_top
