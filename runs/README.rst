@@ -523,3 +523,23 @@ below, oldest first.
      - pass
      - 11,092
      - ``8aa8018``, flow ``97dd085``, ECO ``ff13ae4``
+   * - ``metal_spacing.rst`` (tile)
+     - tile
+     - detailed route, own spacing check on its GDS; ECO rounds 1 and 2
+     - -344.04 at global route, -4.3 after ECO round 2
+     - not recorded
+     - +2.1 ps after ECO round 2
+     - 7 at global route
+     - 0 gaps under 18 nm on M1 to M3 (own check)
+     - not recorded
+     - ``8aa8018``, flow ``6c32048``
+   * - ``metal_spacing.rst`` (top)
+     - top
+     - first detailed-route iteration, stopped in the second
+     - -1,203.2 at global route
+     - -151.4
+     - -687.2 ps at global route
+     - 336,586
+     - 584,099 router markers after the first iteration
+     - not recorded
+     - ``6c32048``, tile views of the rebuilt tile's global route

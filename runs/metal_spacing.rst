@@ -1,0 +1,150 @@
+.. ---------------------------------------------------------------------------
+.. metal_spacing.rst  M1 to M3 spacing over the whole layout of each level
+.. ---------------------------------------------------------------------------
+
+=============================================
+Run: M1 to M3 Spacing Over the Whole Layout
+=============================================
+
+1 Fault
+=======
+
+The top's GDS (``build/solver_top/final.gds`` of commit ``6c32048``) has
+M1, M2 and M3 shapes closer than the kit's minimum spacing of 18 nm (rules
+M1.S.1, M2.S.1 and M3.S.1), for example M1 at (246.736, 171.279) um, M2 at
+(176.976, 157.426) um and M3 at (176.934, 146.584) um. Sign-off's ``drc``
+check did not report them. All of these places lie in the top's channels:
+the spine between the tile rows (y about 169 to 177 um) and the gaps
+between tiles.
+
+2 Why Sign-off's Deck Misses Them
+=================================
+
+Sign-off's ``drc`` check on ASAP7 runs the flow's KLayout deck
+(``platforms/asap7/drc/asap7.lydrc``) on 36 windows of 10 um or a fifth of
+the die, whichever is more. The deck states the 18 nm rule as::
+
+    m1.space(18.nm).polygons.not_interacting(m1.edges.with_length(0..36.nm))
+
+and the same for M2 and M3. Each marker is dropped when it touches any
+edge shorter than 36 nm. The line end of every 18 nm wire is such an edge,
+and a marker between two wires touches the end of the shorter one, so
+nearly every real gap is dropped. The next rule (25 nm, "one edge over
+36 nm") keeps only markers that touch no edge of 36 nm or more, which
+drops the gaps between a line end and a side as well.
+
+A drawn layout of the check's self-test (section 3), run through the deck
+with ``klayout -b -r asap7.lydrc``, confirms this. It has two shapes on each
+of M1, M2 and M3 at gaps of 18, 17 and 12 nm in four patterns. The deck
+marked none of the six gaps a layer under 18 nm between long sides,
+between a line end and a side, or between two line ends. It marked only the three corner
+pairs of each layer, under M1.S.6, M2.S.6 and M3.S.6 (20 nm corner to
+corner), the legal 18.4 nm pair among them. Sign-off counts M1.S.6 as a
+rule that stock blocks break, and does not judge it.
+
+This is a fault of the sign-off command's deck, which the project does not
+edit. The own check of section 3 stands in for the three rules, and
+``signoff/pending`` holds the item with a reason that starts with
+``tool:``.
+
+3 Own Check
+===========
+
+``scripts/metal_spacing.py`` (``make check-spacing-tile``,
+``check-spacing-top``) reads a level's ``final.gds`` with KLayout's Python
+module, merges the shapes of M1 (19/0), M2 (20/0) and M3 (30/0), and runs
+KLayout's space check at 18 nm (Euclidean, the deck's measure before its
+filters) on the whole layout, hierarchically. Each place under 18 nm is
+counted once, at the centre of its marker. Every place goes to
+``build/checks/spacing_LEVEL.txt``. A missing file, layer or shape, or a
+GDS without a single top cell, fails the check.
+
+``make check-spacing-selftest`` draws the layout of section 2 and must see
+the check fail with exactly the 8 places under 18 nm on each layer and none
+at 18 nm. It printed::
+
+    FAIL  M1         8 gaps under 18 nm in spacing_selftest (narrowest 11.0 nm), limit 0
+    FAIL  M2         8 gaps under 18 nm in spacing_selftest (narrowest 11.0 nm), limit 0
+    FAIL  M3         8 gaps under 18 nm in spacing_selftest (narrowest 11.0 nm), limit 0
+    metal_spacing spacing_selftest: 3 failed, 0 passed
+    metal_spacing failed the damaged layout on every drawn gap, as it must
+
+Continuous integration runs it. The kit's cell libraries themselves (the
+L, R and SL GDS files, every cell on its own) have no M1 or M2 gap under
+18 nm. The flow's stock design ``gcd`` for ASAP7, built to GDS by the
+flow's own Makefile, has none on M1 to M3.
+
+4 Results
+=========
+
+Both levels were built again from an empty build folder with the flow of
+commit ``6c32048``: the tile with ``make groute-tile THREADS=8`` and then
+``make final-tile THREADS=12``, the top in a clean clone on the tile's
+implementation views with ``make groute-top`` and ``make route-top`` at
+three threads. The tile's stages matched the signed-off build figure for
+figure (placement +12.91 ps, tree +9.34 and +3.87 ps, global route
+-344.04 ps at 226 endpoints, ECO round 1 -36.7 ps and round 2 -4.3 ps).
+The top's global route ended with 336,586 overflow.
+
+The tile's routed database before the ECO (``route.odb``, which the
+router left with no marker after five iterations) was streamed to GDS with the flow's own
+``def2stream.py`` and the same layer file as ``make final-tile``, and
+checked::
+
+    PASS  M1         0 gaps under 18 nm in solver_tile, whole layout
+    PASS  M2         0 gaps under 18 nm in solver_tile, whole layout
+    PASS  M3         0 gaps under 18 nm in solver_tile, whole layout
+    metal_spacing solver_tile: 0 failed, 3 passed
+
+It took 1 minute 44 seconds at two threads. TILEFINAL
+
+The top's detailed route is bounded to two iterations (``DROUTE_END_ITER=1``)
+because its global route does not converge. At three threads its first
+iteration took 1 hour 53 minutes and left 584,099 router markers. Those on
+M1 to M3 are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router marker
+     - M1
+     - M2
+     - M3
+   * - Metal Spacing
+     - 61
+     - 1,341
+     - 3,180
+   * - EOL (end-of-line spacing)
+     - 0
+     - 1,751
+     - 1,005
+   * - eolKeepOut
+     - 0
+     - 7,267
+     - 3,429
+   * - Short
+     - 0
+     - 6,087
+     - 3,413
+
+The second iteration could not end within this session, so the run was
+stopped, and the top has no routed database, no GDS and no figure of the own
+check here. The router's own count thus puts thousands of M1 to M3 spacing
+faults into any top that is streamed from this route, and they lie where
+the route is congested: along the spine and in the gaps between tiles,
+where the places of section 1 are. The flow's stock design and the tile,
+both routed to convergence, have none under the check.
+
+5 Open
+======
+
+- The top's M1 to M3 gaps come from its unconverged detailed route, which
+  is the open routability item of the top. They stay a miss in
+  ``signoff/pending`` (``top_metal_spacing``) until the top routes without
+  markers, and the own check has not yet run on a top GDS.
+- Sign-off's deck keeps its fault; the own check stands in for rules
+  M1.S.1, M2.S.1 and M3.S.1 at both levels (``tile_metal_spacing``,
+  ``top_metal_spacing``, reasons starting with ``tool:``).
+- The check reads datatype 0, as the deck does. It measures the 18 nm
+  minimum only, not the wider spacing rules that depend on edge length
+  (M1.S.2 to M1.S.6 and their M2 and M3 twins).
