@@ -525,10 +525,10 @@ below, oldest first.
      - ``8aa8018``, flow ``97dd085``, ECO ``ff13ae4``
    * - ``metal_spacing.rst`` (tile)
      - tile
-     - detailed route, own spacing check on its GDS; ECO rounds 1 and 2
-     - -344.04 at global route, -4.3 after ECO round 2
-     - not recorded
-     - +2.1 ps after ECO round 2
+     - final, own spacing check on its GDS
+     - -344.04 at global route, +1.43 final
+     - 0
+     - +2.11 ps final
      - 7 at global route
      - 0 gaps under 18 nm on M1 to M3 (own check)
      - not recorded

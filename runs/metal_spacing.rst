@@ -96,7 +96,19 @@ checked::
     PASS  M3         0 gaps under 18 nm in solver_tile, whole layout
     metal_spacing solver_tile: 0 failed, 3 passed
 
-It took 1 minute 44 seconds at two threads. TILEFINAL
+It took 1 minute 44 seconds at two threads. ECO round 3 then ended as in
+the signed-off build (setup +1.4 ps, hold +2.1 ps, no slew or capacitance
+pin, final setup +1.43 ps and hold +2.11 ps), and ``make check-spacing-tile``
+on the tile's ``final.gds`` printed::
+
+    PASS  M1         0 gaps under 18 nm in solver_tile, whole layout
+    PASS  M2         0 gaps under 18 nm in solver_tile, whole layout
+    PASS  M3         0 gaps under 18 nm in solver_tile, whole layout
+    metal_spacing solver_tile: 0 failed, 3 passed
+
+in 1 minute 39 seconds at four threads. The signed-off tile thus has no M1
+to M3 gap under 18 nm. Sign-off's ``drc`` did not report one either, but
+for the reason of section 2 its pass could not have shown it.
 
 The top's detailed route is bounded to two iterations (``DROUTE_END_ITER=1``)
 because its global route does not converge. At three threads its first
