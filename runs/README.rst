@@ -540,6 +540,6 @@ below, oldest first.
      - -151.4
      - -687.2 ps at global route
      - 336,586
-     - 584,099 router markers after the first iteration
+     - 584,099 router markers after the first iteration; 61, 1,889 and 4,186 gaps under 18 nm on M1 to M3 (own check)
      - not recorded
      - ``6c32048``, tile views of the rebuilt tile's global route

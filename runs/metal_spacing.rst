@@ -140,12 +140,31 @@ M1 to M3 are listed in the following table.
      - 3,413
 
 The second iteration could not end within this session, so the run was
-stopped, and the top has no routed database, no GDS and no figure of the own
-check here. The router's own count thus puts thousands of M1 to M3 spacing
-faults into any top that is streamed from this route, and they lie where
-the route is congested: along the spine and in the gaps between tiles,
-where the places of section 1 are. The flow's stock design and the tile,
-both routed to convergence, have none under the check.
+stopped. The same global route was then routed once more with only the
+first iteration (``DROUTE_END_ITER=0``, 14 threads, ``route.tcl`` run by hand
+in a scratch folder, not through make). It took 31 minutes and ended with
+the same 584,099 markers and the same table. Its ``route.odb`` was streamed
+with the flow's ``def2stream.py``, the tile's ``final.gds`` above and the
+tile's LEF, and ``scripts/metal_spacing.py --threads 8`` on that GDS
+(262 MB, 7 minutes) printed::
+
+    FAIL  M1         61 gaps under 18 nm in solver_top (narrowest 9.0 nm), limit 0
+    FAIL  M2         1889 gaps under 18 nm in solver_top (narrowest 0.0 nm), limit 0
+    FAIL  M3         4186 gaps under 18 nm in solver_top (narrowest 1.0 nm), limit 0
+    metal_spacing solver_top: 3 failed, 0 passed
+
+The first M1 places include (246.736, 171.351) um, at the x of the M1 place
+of section 1. Some places are counted twice, where one gap gives markers
+whose centres differ by a grid step. Of these places, 22 on M1, 550 on M2 and
+1,640 on M3 lie within 0.05 um of a marker in the router's report of the
+same iteration (metal spacing, end-of-line and shorts). That report holds
+fewer markers than the router's count; the rest of the places were not
+traced. This is one iteration, where ``make route-top`` runs two, so the
+figures are not those of the flow's top GDS.
+
+The gaps lie in the top's own wiring, where the route is congested. The
+flow's stock design and the tile, both routed to convergence, have none
+under the check.
 
 5 Open
 ======
@@ -153,7 +172,8 @@ both routed to convergence, have none under the check.
 - The top's M1 to M3 gaps come from its unconverged detailed route, which
   is the open routability item of the top. They stay a miss in
   ``signoff/pending`` (``top_metal_spacing``) until the top routes without
-  markers, and the own check has not yet run on a top GDS.
+  markers. The own check has run only on the GDS of one iteration, not on
+  a top GDS that make writes.
 - Sign-off's deck keeps its fault; the own check stands in for rules
   M1.S.1, M2.S.1 and M3.S.1 at both levels (``tile_metal_spacing``,
   ``top_metal_spacing``, reasons starting with ``tool:``).
