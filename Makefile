@@ -458,14 +458,17 @@ ci-flow:
 
 # Both levels to GDS, then the sign-off runs, tile first, since the top's
 # run reads the tile's. A failing run does not stop the other checks.
-# The own checks follow: layout rules, flat timing on sign-off's netlists
-# and SPEF, IR sum and the shift simulation of the routed netlists.
+# The own checks follow: layout rules, M1 to M3 spacing on each level's
+# final GDS (the top's holds the tile's), flat timing on sign-off's
+# netlists and SPEF, IR sum and the shift simulation of the routed netlists.
 signoff: $(TILE)/final.gds $(ABSTRACT)/solver_tile.lef $(TOP)/final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/solver_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/solver_top.toml || status=1; \
 	$(MAKE) check-layout-tile || status=1; \
 	$(MAKE) check-layout-top || status=1; \
+	$(MAKE) check-spacing-tile || status=1; \
+	$(MAKE) check-spacing-top || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) ir-sum || status=1; \
 	$(MAKE) scan-sim-routed || status=1; \

@@ -96,7 +96,9 @@ levels. It exists because sign-off's deck drops every gap whose marker
 touches an edge of 36 nm or less from those rules, which takes in the line
 ends of every 18 nm wire, and because sign-off runs the deck on some
 windows of a large die only (runs/metal_spacing.rst). Every place goes to
-``build/checks/spacing_LEVEL.txt``; the first ten are printed.
+``build/checks/spacing_LEVEL.txt``; the first ten are printed. ``make
+signoff`` runs both after the sign-off runs, and fails when either finds a
+gap.
 
 2 Results
 =========
