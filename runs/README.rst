@@ -543,3 +543,13 @@ below, oldest first.
      - 584,099 router markers after the first iteration; 61, 1,889 and 4,186 gaps under 18 nm on M1 to M3 (own check)
      - not recorded
      - ``6c32048``, tile views of the rebuilt tile's global route
+   * - ``metal_spacing.rst`` (top, section 5)
+     - top
+     - final GDS from make, two detailed-route iterations
+     - -1,044.28 final (flow's report)
+     - -138.1
+     - -489.24 ps final (flow's report)
+     - 336,586
+     - 197,791 router markers; 38, 1,282 and 3,665 gaps under 18 nm on M1 to M3 (own check)
+     - not recorded
+     - ``6c32048``, flow ``6c32048``, tile views of the rebuilt tile's global route

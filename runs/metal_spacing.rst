@@ -21,8 +21,9 @@ between tiles.
 =================================
 
 Sign-off's ``drc`` check on ASAP7 runs the flow's KLayout deck
-(``platforms/asap7/drc/asap7.lydrc``) on 36 windows of 10 um or a fifth of
-the die, whichever is more. The deck states the 18 nm rule as::
+(``platforms/asap7/drc/asap7.lydrc``) on windows of 10 um: 36 of them or a
+fifth, whichever is more (490 of the top's 2,450). The deck states the
+18 nm rule as::
 
     m1.space(18.nm).polygons.not_interacting(m1.edges.with_length(0..36.nm))
 
@@ -46,6 +47,16 @@ This is a fault of the sign-off command's deck, which the project does not
 edit. The own check of section 3 stands in for the three rules, and
 ``signoff/pending`` holds the item with a reason that starts with
 ``tool:``.
+
+Sign-off 1.6d was tried again on the GDS of the top's single detailed-route
+iteration of section 4, with ``signoff run signoff/solver_top.toml --only
+drc --seed 1 -j 2`` and ``-D layout=`` a scratch folder that held that
+database and GDS. Its deck states M1.S.1 to M3.S.1 as above. It cut 490
+windows, and the run was stopped after 2 hours with 212 judged. Those 212
+reports hold no M1.S.1, M2.S.1 or M3.S.1 marker (M1.S.6 444, M2.S.2 3,
+M3.S.2 9 and others), while the own check's places of section 4 inside the
+same windows number 14 on M1, 489 on M2 and 1,537 on M3 (each window taken
+as the common extent of the layers in its GDS). The fault stands in 1.6d.
 
 3 Own Check
 ===========
@@ -166,14 +177,93 @@ The gaps lie in the top's own wiring, where the route is congested. The
 flow's stock design and the tile, both routed to convergence, have none
 under the check.
 
-5 Open
+5 The Top's Final GDS From Make
+===============================
+
+``make signoff`` runs ``check-spacing-tile`` and ``check-spacing-top``
+after the sign-off runs, from commit ``7095b31``. The top was then laid out
+through make on the build of section 4: its build folder up to the global
+route (flow ``6c32048``, 336,586 overflow) was taken into the main build
+folder beside the tile of section 4, and ``make final-top THREADS=12`` ran
+the detailed route, the final stage and the GDS. The flow's files are
+those of commit ``6c32048``. The detailed route took 1 hour 18 minutes.
+Its first iteration ended with the same 584,099 markers as in section 4,
+and its second with 197,791. Those on M1 to M3 are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router marker after two iterations
+     - M1
+     - M2
+     - M3
+   * - Metal Spacing
+     - 38
+     - 1,310
+     - 2,703
+   * - EOL (end-of-line spacing)
+     - 0
+     - 1,557
+     - 885
+   * - eolKeepOut
+     - 0
+     - 5,747
+     - 3,240
+   * - Short
+     - 0
+     - 6,791
+     - 1,994
+
+M6 holds most of the rest (117,777 metal spacing markers). The flow's own
+final report gave setup -1,044.28 ps (614 endpoints) and hold -489.24 ps
+(5,044 endpoints) on the extracted route; sign-off was not run on this
+layout. ``make check-spacing-top SPACING_THREADS=8`` on
+``build/solver_top/final.gds`` (292 MB, 6 minutes 54 seconds) printed::
+
+    FAIL  M1         38 gaps under 18 nm in solver_top (narrowest 9.0 nm), limit 0
+    FAIL  M2         1282 gaps under 18 nm in solver_top (narrowest 1.0 nm), limit 0
+    FAIL  M3         3665 gaps under 18 nm in solver_top (narrowest 1.0 nm), limit 0
+    metal_spacing solver_top: 3 failed, 0 passed
+
+and ``make check-spacing-tile`` on the tile's ``final.gds`` passed again
+with 0 on each layer. Every place lies in the top's channels, outside the
+tiles' outlines. Of them, 17 on M1, 1,231 on M2 and 3,008 on M3 lie in the
+spine between the tile rows (y 168.9 to 177.0 um). On the GDS of the
+single iteration of section 4, 585 M2 and 19 M3 places lay inside tiles 2,
+3 and 5, where top nets left a reserved M6 track and stepped down to M2
+through the tile's obstructions (``net4473`` at (227.4, 34.2) um); the
+second iteration removed them.
+
+Of the fifteen places that the fault's report gives (two on M1, four on M2
+and nine on M3), five match a place of this run within 0.01 um: M1
+(246.736, 171.279), M2 (176.976, 157.426) and (343.382, 177.645), M3
+(176.934, 146.584) and (343.334, 286.449). Two more lie 0.14 and 0.34 um
+from one, and eight lie 0.7 to 41 um from the nearest. At M2 (74.691,
+174.465) this GDS has gaps of 27 and 18 nm only. The two routes therefore
+differ after the first iteration. This run used 12 threads; whether the
+second iteration depends on the thread count was not tested.
+
+The whole ``make signoff`` target was run with ``SIGNOFF=true`` in place
+of the sign-off command, so that its own checks ran on this layout without
+sign-off's runs. It ran ``check-layout-tile`` (clock-layers fails),
+``check-layout-top`` (clock-layers, 234 segments on 145 nets; reserved, 6
+signal shapes; clk_core skew 405.4 ps fail; reserved-macros, channels,
+outline and SLVT 10.2% pass), ``check-spacing-tile`` (pass),
+``check-spacing-top`` (the failure above), and then ``flat-timing`` and
+``ir-sum``, which failed for want of sign-off's netlists, SPEF and IR
+files, and the shift simulation of the routed netlists, which passed (the
+tile's 4 chains, the top's 33). The target failed, as it must, after 58
+minutes. A full ``make signoff`` with the sign-off command was not run on
+this layout.
+
+6 Open
 ======
 
 - The top's M1 to M3 gaps come from its unconverged detailed route, which
   is the open routability item of the top. They stay a miss in
-  ``signoff/pending`` (``top_metal_spacing``) until the top routes without
-  markers. The own check has run only on the GDS of one iteration, not on
-  a top GDS that make writes.
+  ``signoff/pending`` (``top_metal_spacing``) with the figures of section 5
+  until the top routes without markers.
 - Sign-off's deck keeps its fault; the own check stands in for rules
   M1.S.1, M2.S.1 and M3.S.1 at both levels (``tile_metal_spacing``,
   ``top_metal_spacing``, reasons starting with ``tool:``).
